@@ -38,9 +38,9 @@ set_load 4 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk_core]
 
-proc port_budget {outside direction budget ports} {
+proc port_budget {outside direction budget ports {minimum 0}} {
   set_${direction}_delay {*}$outside -max $budget $ports
-  set_${direction}_delay {*}$outside -min 0 $ports
+  set_${direction}_delay {*}$outside -min $minimum $ports
 }
 
 if {$mode eq "shift"} {
@@ -59,9 +59,14 @@ if {$mode eq "shift"} {
   # top's registers for them stand at the die's ends or in the channel, up to
   # 1.2 mm away, so the top keeps 900 ps for the wire and the slice meets
   # these ports within a few gates of its boundary flops.
-  port_budget $outside input 900 [get_ports {gnt_valid gnt_dest[*]}]
+  #
+  # Their inputs keep 80 ps of minimum delay. The top launches each of them
+  # from a register and closes hold at these pins against the slice's timing
+  # view, so hold padding for a zero minimum would only cost the slice's
+  # 181 ps. Flat timing checks the sum.
+  port_budget $outside input 900 [get_ports {gnt_valid gnt_dest[*]}] 80
   port_budget $outside output 900 [get_ports {req_valid[*] req_dest[*] req_any[*] req_deep[*]}]
-  port_budget $outside input 900 [get_ports {cfg_valid cfg_write cfg_addr[*] cfg_wdata[*]}]
+  port_budget $outside input 900 [get_ports {cfg_valid cfg_write cfg_addr[*] cfg_wdata[*]}] 80
   port_budget $outside output 900 [get_ports {cfg_done cfg_rdata[*] sts_ready sts_empty sts_error}]
 
   # reset from the top's sequencer register, synchronous to clk_core
