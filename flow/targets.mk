@@ -11,7 +11,7 @@ SLICE_LAST_STAGE ?= $(if $(wildcard $(SLICE_BUILD)/final.odb),final,place)
 SLICE_LAST_NETLIST = $(SLICE_BUILD)/$(SLICE_LAST_STAGE).v
 SLICE_POWER = $(TARGETS_BUILD)/slice_power_$(SLICE_LAST_STAGE)
 
-.PHONY: slice-slvt slice-slvt-bad slice-power slice-power-bad top-slvt top-ir-sw-off top-flat-timing
+.PHONY: slice-slvt slice-slvt-bad slice-power slice-power-bad top-slvt top-ir-sw-off top-ir-sw-off-bad top-flat-timing top-flat-timing-bad
 
 slice-slvt: $(SLICE_BUILD)/$(SLICE_LAST_STAGE).odb $(if $(filter place,$(SLICE_LAST_STAGE)),$(SLICE_LAST_NETLIST))
 	python3 scripts/slvt_share.py $(SLICE_LAST_NETLIST)
@@ -56,24 +56,44 @@ top-slvt:
 	@test -s $(TOP_BUILD)/final.v || { echo "top-slvt: $(TOP_BUILD)/final.v is missing, the routed top is needed"; exit 1; }
 	python3 scripts/slvt_share.py $(TOP_BUILD)/final.v
 
-# Static drop of VDD with VDD_SW off is flow/top/ir.tcl in mode func_sw_off,
-# which reads the placed top. On the routed top it must read that stage, so
-# this target stops until the routed database and its stage setting exist.
+# static drop of VDD with VDD_SW off on the routed top, against the top's
+# share of 2.0%; the check must fail on its own bad case, a limit of 0.1%
 top-ir-sw-off:
 	@test -s $(TOP_BUILD)/final.odb || { echo "top-ir-sw-off: $(TOP_BUILD)/final.odb is missing, the routed top is needed"; exit 1; }
-	@grep -q 'env(STAGE)' flow/top/ir.tcl || { echo "top-ir-sw-off: flow/top/ir.tcl reads only place.odb"; exit 1; }
-	$(TOP_ENV) STAGE=final MODE=func_sw_off SDC=constraints/voq_top_func_sw_off.sdc \
-	  $(LAYOUT) flow/top/ir.tcl > $(TOP_BUILD)/ir_final_func_sw_off.log 2>&1
-	cat $(TOP_BUILD)/ir_func_sw_off.rpt
+	$(TOP_ENV) STAGE=final MODE=func_sw_off IR_LIMIT_PCT=2.0 SDC=constraints/voq_top_func_sw_off.sdc \
+	  $(LAYOUT) flow/top/ir.tcl > $(TOP_BUILD)/ir_final_func_sw_off.log 2>&1 || { grep -E '^ir:|Error' $(TOP_BUILD)/ir_final_func_sw_off.log; exit 1; }
+	grep '^ir:' $(TOP_BUILD)/ir_final_func_sw_off.log
 
-# setup at the slow corner and hold at both, in both functional modes
+top-ir-sw-off-bad:
+	@test -s $(TOP_BUILD)/final.odb || { echo "top-ir-sw-off-bad: $(TOP_BUILD)/final.odb is missing, the routed top is needed"; exit 1; }
+	status=0; \
+	$(TOP_ENV) STAGE=final MODE=func_sw_off IR_LIMIT_PCT=0.1 SDC=constraints/voq_top_func_sw_off.sdc \
+	  $(LAYOUT) flow/top/ir.tcl > $(TOP_BUILD)/ir_bad.log 2>&1 || status=$$?; \
+	if [ $$status -eq 0 ] || ! grep -q 'above 0.1%' $(TOP_BUILD)/ir_bad.log; then \
+	  echo "the drop check gave exit $$status with a 0.1% limit, a failed drop was expected"; exit 1; fi
+
+# setup at the slow corner and hold at both, in every mode; every run is
+# made before the target fails
 top-flat-timing:
-	for mode in func func_sw_off; do \
+	mkdir -p $(TARGETS_BUILD)
+	status=0; \
+	for mode in func func_sw_off shift; do \
 	  for corner in SS FF; do \
+	    log=$(TARGETS_BUILD)/flat_timing_$${mode}_$$corner.log; \
 	    FLOW_HOME=$(FLOW_HOME) CORNER=$$corner TOP_BUILD=$(TOP_BUILD) SLICE_BUILD=$(SLICE_BUILD) \
 	      OUTPUT=$(TARGETS_BUILD)/flat_timing/$$mode SDC=constraints/voq_top_$$mode.sdc \
-	      $(FLAT_STA) scripts/flat_timing.tcl > $(TARGETS_BUILD)/flat_timing_$${mode}_$$corner.log 2>&1 \
-	      || { grep -E 'Error|flat_timing' $(TARGETS_BUILD)/flat_timing_$${mode}_$$corner.log; exit 1; }; \
-	    grep '^flat timing' $(TARGETS_BUILD)/flat_timing_$${mode}_$$corner.log; \
+	      $(FLAT_STA) scripts/flat_timing.tcl > $$log 2>&1 || status=1; \
+	    echo "$$mode: $$(grep -h -E '^flat timing|flat_timing:|Error' $$log | head -n 3)"; \
 	  done; \
-	done
+	done; \
+	exit $$status
+
+# the check must fail on its own bad case, setup eaten by the uncertainty
+top-flat-timing-bad:
+	mkdir -p $(TARGETS_BUILD)
+	status=0; \
+	FLOW_HOME=$(FLOW_HOME) CORNER=SS TOP_BUILD=$(TOP_BUILD) SLICE_BUILD=$(SLICE_BUILD) \
+	  OUTPUT=$(TARGETS_BUILD)/flat_timing/bad SDC=tests/cases/flat_timing_no_margin.sdc \
+	  $(FLAT_STA) scripts/flat_timing.tcl > $(TARGETS_BUILD)/flat_timing_bad.log 2>&1 || status=$$?; \
+	if [ $$status -eq 0 ] || ! grep -q 'setup misses' $(TARGETS_BUILD)/flat_timing_bad.log; then \
+	  echo "flat timing gave exit $$status on its bad case, a setup miss was expected"; exit 1; fi

@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] libraries.tcl]
 set_thread_count 4
-read_db $::env(BUILD)/place.odb
+set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "place"}]
+read_db $::env(BUILD)/$stage.odb
 read_sdc $::env(SDC)
 source $platform/setRC.tcl
 
@@ -18,12 +19,12 @@ foreach net {VDD VDD_SW} {
 }
 set_pdnsim_net_voltage -net VSS -voltage 0
 
-# Each slice draws its macros at one access a cycle (8 x 4 + 9 x 1 + 2 x 2 mW)
-# and about 11 mW of cells, until its own power run replaces the estimate.
-# The top's cells draw what the timing session gives them at its default
-# activity. In func_sw_off, slices 4 to 7 draw nothing and their clamps are
-# held by case analysis.
-set slice_power 0.056
+# Each slice draws 1.25 times its full load: its macros at one access a cycle
+# (8 x 4 + 9 x 1 + 2 x 2 mW) and the 14.3 mW of cells that the routed
+# slice's workload window gives at SS. The top's cells draw what the timing
+# session gives them at its default activity. In func_sw_off, slices 4 to 7
+# draw nothing and their clamps are held by case analysis.
+set slice_power [expr {1.25 * (0.045 + 0.0143)}]
 foreach inst [$block getInsts] {
   if {[regexp {^u_slice(\d)$} [$inst getName] -> index]} {
     set power [expr {$mode eq "func_sw_off" && $index >= 4 ? 0.0 : $slice_power}]
@@ -93,3 +94,17 @@ foreach net $nets {
     [expr {$drop * 1e3}] [expr {100 * $drop / $supply}] $instance $x $y [expr {$strip * 1e3}]]
 }
 close $report
+
+# the top's share of the drop, when a limit is given
+if {[info exists ::env(IR_LIMIT_PCT)]} {
+  set report [open $::env(BUILD)/ir_$mode.rpt]
+  gets $report
+  while {[gets $report line] >= 0} {
+    lassign [split $line \t] net bumps worst_mv worst_pct
+    if {$worst_pct > $::env(IR_LIMIT_PCT)} {
+      error "ir: $net drops $worst_pct% in $mode, above $::env(IR_LIMIT_PCT)%"
+    }
+    puts "ir: $net drops $worst_pct% in $mode, within $::env(IR_LIMIT_PCT)%"
+  }
+  close $report
+}
