@@ -47,10 +47,16 @@ name = ["egr*"]
 modes = ["func"]
 output_ns = [0.0, 0.56]
 
+# the top drives the inner-edge inputs from registers and closes their hold
+# at the slice pins, so they keep 80 ps of minimum delay (plan, Timing budgets)
 [[timing.port]]
-name = ["gnt*", "cfg_*", "req*", "sts*"]
+name = ["gnt*", "cfg_*"]
 modes = ["func"]
-input_ns = [0.0, 0.9]
+input_ns = [0.08, 0.9]
+
+[[timing.port]]
+name = ["req*", "sts*", "cfg_done", "cfg_rdata*"]
+modes = ["func"]
 output_ns = [0.0, 0.9]
 
 [[timing.port]]
@@ -58,6 +64,11 @@ name = ["rst_core_n", "scan_in*", "scan_out*"]
 modes = ["func"]
 input_ns = [0.0, 0.6]
 output_ns = [0.0, 0.6]
+
+[[timing.port]]
+name = ["gnt*", "cfg_*"]
+modes = ["shift"]
+input_ns = [0.08, 4.0]
 
 [[timing.port]]
 name = ["*"]
