@@ -455,7 +455,12 @@ Timing budgets
 The top's port budgets are the specification's. On the outer edge a slice's budgets are
 the top's plus the top's port buffer, gate or clamp and strip wire. On the inner edge
 the cycle is split between the slice and the top's long wires. Every budget is given
-against the mean clock arrival at the slice's clock pin, and every minimum delay is 0.
+against the mean clock arrival at the slice's clock pin. Every minimum delay is 0, except
+on the inner-edge inputs (``gnt_*``, ``cfg_*``), which have 80 ps. The top drives each of
+them from a register and closes hold at the slice pin against the slice's timing view, so
+the slice does not pad them. With a minimum of 0, hold buffers on the register-bus inputs
+took 80 ps of the 181 ps that these paths have inside the slice, and setup missed by
+13 ps (``runs/slice_signoff_1.rst``).
 
 .. list-table:: Slice port budgets, outside the slice
    :header-rows: 1
@@ -531,6 +536,67 @@ are driven to 0 by the top while it is isolated.
 The sequencer closes the ingress of slices 4 to 7 before isolation, so no cell is taken
 during power-down, and powers up only after it has seen power good low. Its timing rules
 are in the interface document.
+
+Clamp simulation
+----------------
+
+The clamps are checked by a four-state simulation of a power cycle of slices 4 to 7
+(``tests/clamp_tb.sv``). ``make top-clamp`` runs it on the final netlists of both
+levels and ``make top-clamp-rtl`` on the RTL. Netlists are simulated without timing and
+from unknown flops, with 20 ps on every flop output, so that clock tree buffers that
+are evaluated one after another cannot race.
+
+The testbench resets the block and runs traffic through all eight slices at a load of
+50%, and its scheduler returns one credit for every reported arrival 32 cycles later.
+It then writes 1 to ``PWR_CTRL``. When the reset pin of the slices falls, which is the
+step of ``STOP`` after isolation and the clock stop and one cycle before ``pwr_sw_en``
+falls, every output port of ``u_slice4`` to ``u_slice7`` is forced to X. The force is
+held while ``VDD_SW`` is off, and power good falls 12 cycles after the enable. Slices 0
+to 3 carry traffic for another 600 cycles before ``PWR_CTRL`` is written back to 0. The
+force is released when power good rises, before the sequencer starts the reset of the
+slices. Traffic then runs through all eight slices again, and the block is drained.
+
+Every output port of ``voq_top`` and every net read past a clamp is sampled in the
+middle of every cycle from the end of the core reset. In a netlist those nets are the
+outputs of the first cell that each switched output reaches through buffers and
+inverters, 2,336 of them at the clamp counts above. They are found by connection,
+because timing repair renames some clamps. In the RTL they are the outputs of the
+``voq_clamp`` instances. The scan chains of a netlist end in flops that no reset
+reaches, so in ``func`` the scan outputs can be unknown in any slice. ``scan_out`` is
+therefore left out at the top, and the 32 clamps of the switched ``scan_out`` bits
+are judged only while slices 4 to 7 are forced. The run fails in any of these cases.
+
+.. list-table:: Clamp simulation checks
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Check
+     - Failure
+   * - Unknowns
+     - Any unknown bit on a top output or past a clamp, reported with its name and first
+       cycle
+   * - Force
+     - An output port of slices 4 to 7 that does not read X while forced
+   * - Sequence
+     - ``pwr_sw_en`` low before the reset of slices 4 to 7, or their reset released
+       before power good rises
+   * - Power-down
+     - A cell still held by slices 4 to 7 when they go off, or a transfer or egress on
+       them while they are off
+   * - Traffic while forced
+     - Fewer cells sent by any of slices 0 to 3 than a quarter of the forced cycles
+   * - Traffic before and after
+     - Fewer cells sent by any slice than a quarter of a window of 600 cycles
+   * - Egress
+     - A cell that differs from the one taken, or leaves out of order within its flow
+   * - End
+     - A cell still held, the top's ``ERROR`` not 0, or the sequencer not in ``ON``
+
+Two bad inputs must be caught. In a copy of the RTL the ``sts_error`` clamps of the
+switched slices are always enabled (``tests/cases/clamp_open_rtl.sed``). In a copy of
+the netlist the ``sts_error`` clamp of slice 5 becomes an OR gate
+(``tests/cases/clamp_open.sed``), which passes the slice output while its enable is low
+whichever of its pins timing repair has made the enable.
 
 Power grid and bumps
 ====================

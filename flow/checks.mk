@@ -3,10 +3,13 @@
 
 SCAN_SHIFT ?= tools/scan_shift.sh
 XCHECK ?= tools/xcheck.sh
+CLAMP_SIM ?= tools/clamp_sim.sh
+CLAMP_BUILD ?= build/clamp
 SLICE_CHECK_NETLIST ?= $(SLICE_BUILD)/place.v
 
 .PHONY: slice-scan-shift slice-scan-shift-bad slice-xcheck slice-xcheck-bad \
-  top-scan-shift top-scan-shift-bad top-xcheck top-xcheck-bad
+  top-scan-shift top-scan-shift-bad top-xcheck top-xcheck-bad \
+  top-clamp top-clamp-bad top-clamp-rtl top-clamp-rtl-bad
 
 slice-scan-shift: $(SLICE_CHECK_NETLIST)
 	$(SLICE_ENV) $(SCAN_SHIFT) voq_slice $(SLICE_BUILD)/scan_shift $<
@@ -58,3 +61,20 @@ top-xcheck-bad: $(TOP_NETLIST) $(TOP_SLICE_NETLIST)
 	$(TOP_ENV) XCHECK_ARGS="$(TOP_XCHECK_ARGS)" XCHECK_EDIT=tests/cases/top_xcheck_no_reset.sed \
 	  $(XCHECK) voq_top $(TOP_BUILD)/xcheck_bad $^ || status=$$?; \
 	if [ $$status -ne 1 ]; then echo "the reset check gave exit $$status on its bad case, 1 was expected"; exit 1; fi
+
+# slices 4 to 7 forced unknown while off, on the final netlists and on the RTL
+top-clamp: $(TOP_NETLIST) $(TOP_SLICE_NETLIST)
+	$(TOP_ENV) $(CLAMP_SIM) $(CLAMP_BUILD)/top $^
+
+top-clamp-bad: $(TOP_NETLIST) $(TOP_SLICE_NETLIST)
+	status=0; \
+	$(TOP_ENV) CLAMP_EDIT=tests/cases/clamp_open.sed $(CLAMP_SIM) $(CLAMP_BUILD)/top_bad $^ || status=$$?; \
+	if [ $$status -ne 1 ]; then echo "the clamp simulation gave exit $$status on its bad case, 1 was expected"; exit 1; fi
+
+top-clamp-rtl:
+	$(CLAMP_SIM) $(CLAMP_BUILD)/rtl --rtl designs/voq_top.json
+
+top-clamp-rtl-bad:
+	status=0; \
+	CLAMP_EDIT=tests/cases/clamp_open_rtl.sed $(CLAMP_SIM) $(CLAMP_BUILD)/rtl_bad --rtl designs/voq_top.json || status=$$?; \
+	if [ $$status -ne 1 ]; then echo "the clamp simulation gave exit $$status on its bad case, 1 was expected"; exit 1; fi

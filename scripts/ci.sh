@@ -104,6 +104,8 @@ step top-synth "slice-place" top_synthesis
 step top-early "top-synth" signoff_run signoff/voq_top.toml --early build/top/synth.v
 
 step bist "" tests/run_bist.sh
+step top-clamp-rtl "" make top-clamp-rtl
+step top-clamp-rtl-bad "" make top-clamp-rtl-bad
 
 echo
 echo "step times"

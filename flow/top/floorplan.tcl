@@ -155,8 +155,11 @@ proc edge_pins {ports x y_start pitch} {
 set channel_middle [expr {$north_row - $channel / 2}]
 set receive [concat sch_rx_valid [bus sch_rx_data 64]]
 set transmit [concat sch_tx_valid [bus sch_tx_data 64]]
-edge_pins [lreverse $receive] $die_width [expr {$channel_middle - 10 - 1.92 * [llength $receive]}] 1.92
-edge_pins $transmit $die_width [expr {$channel_middle + 10}] 1.92
+# 1.92 um apart, or closer on the M4 track grid where a half of the edge is
+# too short for 65 pins
+set link_pitch [expr {min(1.92, 0.048 * floor(($channel_middle - 12) / [llength $receive] / 0.048))}]
+edge_pins [lreverse $receive] $die_width [expr {$channel_middle - 10 - $link_pitch * [llength $receive]}] $link_pitch
+edge_pins $transmit $die_width [expr {$channel_middle + 10}] $link_pitch
 
 # west edge: clock at the channel, control and the south chains below it,
 # the register bus and the north chains above it
