@@ -11,7 +11,7 @@ include flow/equiv.mk
 include flow/checks.mk
 include flow/targets.mk
 
-.PHONY: ci test bench bench-slice bench-top bist
+.PHONY: ci test bench bench-slice bench-top bench-top-bad bist
 
 # the test command of continuous integration
 ci:
@@ -26,6 +26,18 @@ bench-slice:
 
 bench-top:
 	tb/run_top.sh
+
+# the multicycle paths of the credit read rest on its load rule, so its
+# assertion must stop a bench run whose read register loads at every edge
+bench-top-bad:
+	mkdir -p build/top_tb
+	status=0; \
+	BENCH_EDIT=tests/cases/top_credit_read_every_edge.sed BENCH_BUILD=build/top_tb/verilator_bad \
+	  tb/run_top.sh reads > build/top_tb/bench_bad.log 2>&1 || status=$$?; \
+	cat build/top_tb/bench_bad.log; \
+	if [ $$status -ne 1 ] || ! grep -q 'loads between clk_ctrl edges' build/top_tb/verilator_bad/reads.log; then \
+	  echo "the top bench gave exit $$status on its bad case, 1 from the credit read assertion was expected"; exit 1; \
+	fi
 
 bist:
 	tests/run_bist.sh

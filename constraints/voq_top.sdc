@@ -23,6 +23,24 @@ if {$mode eq "shift"} {
 set_clock_uncertainty -setup 60 [get_clocks clk_ctrl]
 set_clock_uncertainty -hold 10 [get_clocks clk_ctrl]
 
+# credit read between clk_ctrl and clk_core, which shift leaves single-cycle
+# since the divider's gate is open there
+if {$mode ne "shift"} {
+  set credit_read [get_cells u_credits.read_value*]
+  # read_value is on clk_core at the east end but loads only at the edges at
+  # which clk_ctrl rises, and read_index changes only at those edges. The way
+  # from the west end therefore has a clk_ctrl period. An assertion in
+  # u_credits checks both in every testbench run.
+  set_multicycle_path 2 -setup -end -from [get_clocks clk_ctrl] -to $credit_read
+  # hold stays at the edge that launches read_index
+  set_multicycle_path 1 -hold -end -from [get_clocks clk_ctrl] -to $credit_read
+  # read_value changes only at clk_ctrl edges, so the AXI slave samples it a
+  # clk_ctrl period later
+  set_multicycle_path 2 -setup -start -from $credit_read -to [get_clocks clk_ctrl]
+  # hold stays at the edge at which read_value changes
+  set_multicycle_path 1 -hold -start -from $credit_read -to [get_clocks clk_ctrl]
+}
+
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay -net_delay
 set_timing_derate -late 1.05 -cell_delay -net_delay
@@ -39,6 +57,20 @@ if {$mode in {func func_sw_off}} {
 } elseif {$mode eq "shift"} {
   # shift holds every clock gate open and every scan flop on its scan input
   set_case_analysis 1 [get_ports {test_mode scan_en}]
+}
+
+# scan inputs of the flops
+# A scan flop takes its scan input only while its SE is high, and every SE is
+# on the scan_en tree, which the scan shift check proves by shifting through
+# every chain. The cells have no condition on those arcs, so the timer would
+# still time the chains' die-long hops at the core period.
+set scan_inputs [get_pins -quiet */SI]
+if {$mode in {func func_sw_off} && [llength $scan_inputs] > 0} {
+  # scan_en is 0 in these modes, so no scan input reaches its flop
+  set_false_path -to $scan_inputs
+} elseif {$mode eq "layout" && [llength $scan_inputs] > 0} {
+  # the chains shift at 10 ns, and their hold stays at the launching edge
+  set_max_delay 10000 -to $scan_inputs
 }
 
 # isolation enables of the clamps of slices 4 to 7, and their ingress gates;
@@ -82,10 +114,20 @@ proc slice_ports {pattern} {
 }
 
 if {$mode eq "shift"} {
-  # tester side of scan shift, every port; the resets and power-good are
-  # driven with the shift clock here
+  # tester side of scan shift, every port; power-good is driven with the
+  # shift clock here
   port_budget $core input 4000 [all_inputs -no_clocks]
   port_budget $core output 4000 [all_outputs]
+
+  # The tester holds both resets released while it shifts, since a reset
+  # would clear the chains' flops.
+  set_case_analysis 1 [get_ports {rst_core_n rst_ctrl_n}]
+
+  # Power-good arrives asynchronously in shift too, and goes straight to its
+  # synchronizer beside its pin, as in the functional modes.
+  set_max_delay 500 -ignore_clock_latency -from [get_ports pwr_sw_good] -to [get_cells u_sequencer.u_good_sync.meta*]
+  # no hold check on an asynchronous input
+  set_false_path -hold -from [get_ports pwr_sw_good]
 } else {
   # ingress cells, outer edges, the parser abutting; ready returns with the
   # same budget
@@ -128,9 +170,10 @@ if {$mode eq "shift"} {
   # timed from their clock.
   set_max_delay 500 -ignore_clock_latency -from $asynchronous -to $synchronizers
   # The core reset port also clears the flops of the core's reset tree and
-  # the ingress gates, up to 1.3 mm away. Their inputs stay low for two
-  # cycles after the port rises, so the clear has a nanosecond to let go.
-  set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_core_n] \
+  # the ingress gates, up to 1.3 mm away. The synchronizer holds the trunk's
+  # input low for two edges after the port rises, so a leaf's input is low
+  # until the third edge, and the clear has two nanoseconds to let go.
+  set_max_delay 2000 -ignore_clock_latency -from [get_ports rst_core_n] \
     -to [get_cells {u_reset_tree.trunk_n* u_reset_tree.leaf_rst_n* u_ingress*.gate*}]
   # The gate's clear also closes ing<i>_ready at once, so that no cell is
   # taken on the first edge of a core reset. The timer does not follow a

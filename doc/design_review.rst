@@ -263,3 +263,41 @@ gave the findings below. They changed the specification and were reviewed in the
      - Registered copies beside the loads and a reset tree. The east end is sized from
        its units' synthesized area, scan flops included, at 35% of its rows.
      - Top placement and routing (``runs/top_place_2.rst``, ``runs/top_route_2.rst``)
+   * - L3
+     - In the routed top (``runs/top_route_2.rst``, step 2g), the request lanes of slices
+       0, 1, 4 and 5 miss setup into ``u_requests`` by up to 241.0 ps at 272 ends. A
+       lane crosses up to 1.15 mm and then passes the destination decode into the
+       enables of per-group clock gates, which the tree clocks about 100 ps before the
+       registers.
+     - Serious
+     - Each lane lands in plain flops beside ``u_requests``. The request bits are
+       updated from the registered lane a cycle later, and ``any`` and ``deep`` are
+       their next value, so the arbiter sees every update in the same cycle as before.
+     - Top ``contention`` (a cell of every slice and destination, granted from the
+       request bits alone, and every shallow pair granted once with spare credits),
+       and every other run. The timing waits for the next routed top.
+   * - L4
+     - ``clk_ctrl`` clocks the AXI slave and registers at the west end and the credit
+       read register alone at the east end. The tree builder moves the divider's gate
+       600 um into the channel to balance that branch, and the gate's enable then misses
+       by 159.1 ps in the routed top (``runs/top_route_2.rst``, step 2g).
+     - Serious
+     - The credit read register is on ``clk_core`` and loads only in the cycles in which
+       ``ctrl_phase`` is 1, from a copy of it registered at the east end. ``clk_ctrl``
+       keeps its loads at the west end. The paths between the register and the AXI
+       slave are multicycle paths of one ``clk_ctrl`` period.
+     - Top ``reads`` and ``registers`` (``CREDITS`` reads), the load rule's assertion in
+       every run and its bad case (``make bench-top-bad``). The timing waits for the
+       next routed top.
+   * - L5
+     - Slices 0 to 3 take a core reset one edge after the top, through the reset copy
+       beside them, so their egress can still carry a cell after the first edge of a
+       core reset, while the interface says that a core reset acts on that edge. The
+       four-state reset check had to sample ``egr0_valid`` to ``egr3_valid`` from the
+       second edge.
+     - Minor
+     - A gate beside the egress ports of slices 0 to 3, whose flop is reset from the
+       gates' leaf of the reset tree, holds them at 0 from the first edge, as the
+       outer clamps do for slices 4 to 7.
+     - The four-state reset check, which samples from the first edge and fails
+       there on a netlist without the gates

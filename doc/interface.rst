@@ -910,7 +910,8 @@ Resets of one domain
 
 No port takes a transfer while the logic behind it is in reset. Every ``ing<i>_ready``
 falls with ``rst_core_n``. From the first ``clk_core`` edge of a core reset ``sch_rx`` is
-ignored and ``sch_tx_valid`` is 0. During control reset ``axi_awready``, ``axi_wready``,
+ignored, ``sch_tx_valid`` is 0 and every egress port of every slice is 0, so a cell that
+was still to leave is lost. During control reset ``axi_awready``, ``axi_wready``,
 ``axi_arready``, ``axi_bvalid`` and ``axi_rvalid`` are 0. A transaction offered in the first cycle after a reset ends is
 taken once the internal reset has ended, and the master holds it until then.
 

@@ -177,9 +177,11 @@ Top
    * - Configuration bridge
      - One access at a time from ``clk_ctrl`` onto the slices' ``cfg_*`` buses
    * - Credits
-     - One 12-bit counter per destination, cancellation debts, overflow error
+     - One 12-bit counter per destination, cancellation debts, overflow error, the
+       ``CREDITS`` read register
    * - Grant distribution
-     - Request bits per slice and destination, recent-grant windows, round robin
+     - Request lanes registered as they arrive, request bits per slice and
+       destination, recent-grant windows, round robin
    * - Scheduler link
      - ``sch_tx`` assembly with the reset marker, ``sch_rx`` parsing and echo match
    * - Power sequencer
@@ -214,10 +216,15 @@ Clocks and modes
        flop. It is high for half a ``clk_core`` period. Test mode holds the gate open.
 
 The two clocks are synchronous and every ``clk_ctrl`` edge is a ``clk_core`` edge, so
-every path between them is timed within one ``clk_core`` period without an exception.
+every path between them is timed within one ``clk_core`` period, with one exception.
 The uncertainty is 30 ps for setup (60 ps on ``clk_ctrl``) and 10 ps for hold.
 ``ctrl_phase`` is the toggle flop's output, 1 in the ``clk_core`` cycle that ends with a
-``clk_ctrl`` edge, so an AXI master on ``clk_core`` can follow the slave's phase.
+``clk_ctrl`` edge, so an AXI master on ``clk_core`` can follow the slave's phase. The
+exception is the credit read at the east end. It is registered on ``clk_core`` but loads
+only in the cycles in which ``ctrl_phase`` is 1, so that ``clk_ctrl`` has loads at the
+west end alone. Its paths from the AXI slave's address and into the slave's read data
+are multicycle paths of one ``clk_ctrl`` period. An assertion beside the register checks
+the load rule that they rest on in every testbench run.
 ``pwr_sw_good`` is asynchronous and enters through a two-flop synchronizer. The resets
 are asserted asynchronously and released through two-flop synchronizers, and every
 other flop has a synchronous reset.
@@ -237,9 +244,10 @@ other flop has a synchronous reset.
        sequencer's flops held at "on, not isolated" by case analysis
 
 The clock root sits at the west end of the top. The tree is balanced to the eight slice
-clock pins, with each slice's own insertion taken from its timing view. Slices 4 to 7
-get their clock through an always-on clock gate each, placed in the channel and opened
-by the sequencer.
+clock pins, with each slice's own insertion taken from its timing view. The divider's
+gate stands beside the root, and ``clk_ctrl`` clocks only the AXI slave and the top
+registers at the west end. Slices 4 to 7 get their clock through an always-on clock gate
+each, placed in the channel and opened by the sequencer.
 
 Floorplan
 =========
@@ -513,9 +521,15 @@ wire, about 200 ps, and the budget outside the slice becomes 900 ps, which leave
 1,111 - 900 - 30 = 181 ps inside. The top keeps about 0.9 ns for its wire and end
 logic. Inside the top every single-cycle path that crosses the die is registered at its
 far end or replicated per region: reset distribution, isolation enable, sequencer
-outputs, credit reads and the flag that waits for the reset echo. The request-to-grant
-round trip, the deep threshold of four cells and the recent-grant window of cycles
-c - 3 to c - 1 are unchanged. Flat timing across both levels checks the sum.
+outputs, credit reads and the flag that waits for the reset echo. After routing, the
+request lanes of slices 0, 1, 4 and 5 still missed by up to 241 ps
+(``runs/top_route_2.rst``), because they passed the destination decode into the enables
+of clock gates that the tree clocks early. The top therefore registers every lane as it
+arrives at the east end, updates the request bits from the registered lane, and gives
+the arbiter their next value, so the arbiter sees each update in the same cycle as
+before. The request-to-grant round trip, the deep threshold of four cells and the
+recent-grant window of cycles c - 3 to c - 1 are unchanged. Flat timing across both
+levels checks the sum.
 
 Switched supply
 ===============

@@ -39,10 +39,8 @@ TOP_SLICE_NETLIST ?= $(SLICE_BUILD)/final.v
 # cycles) and hold in test mode, so the shift starts after a reset and one
 TOP_SCAN_ARGS ?= +setup_reset=16 +setup_cycles=2000
 
-# slices 0 to 3 reset one edge after the top, through its reset copy, so
-# egr0_valid to egr3_valid are known from the second edge; the idle run
-# covers the power-up of slices 4 to 7
-TOP_XCHECK_ARGS ?= +reset_edges=2 +idle_cycles=3000
+# the idle run covers the power-up of slices 4 to 7
+TOP_XCHECK_ARGS ?= +idle_cycles=3000
 
 top-scan-shift: $(TOP_NETLIST) $(TOP_SLICE_NETLIST)
 	$(TOP_ENV) SCAN_ARGS="$(TOP_SCAN_ARGS)" $(SCAN_SHIFT) voq_top $(TOP_BUILD)/scan_shift $^

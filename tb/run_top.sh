@@ -1,11 +1,13 @@
 #!/usr/bin/env bash
 # Builds the top testbench with Verilator and runs the runs listed in designs/voq_top.json.
 # Test names as arguments pick some of them (tb/run_top.sh workload power_up).
+# BENCH_EDIT names a sed script that is applied to copies of the RTL first, and
+# BENCH_BUILD another build folder. A build that fails gives exit 2.
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
 design=designs/voq_top.json
-build=build/top_tb/verilator
+build=${BENCH_BUILD:-build/top_tb/verilator}
 stdcell=${FLOW_HOME:?FLOW_HOME must point at the flow scripts}/platforms/asap7/verilog/stdcell
 cells=("$stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v" "$stdcell/asap7sc7p5t_SIMPLE_RVT_TT_201020.v")
 
@@ -17,9 +19,24 @@ mapfile -t bench < <(field '["bench"]["files"]')
 mapfile -t runs < <(field '["bench"]["plusargs"]')
 
 mkdir -p "$build"
+if [ -n "${BENCH_EDIT:-}" ]; then
+  mkdir -p "$build/edited"
+  edited=()
+  for file in "${rtl[@]}"; do
+    edited+=("$build/edited/$(basename "$file")")
+    sed -f "$BENCH_EDIT" "$file" > "${edited[-1]}"
+  done
+  if cmp -s <(cat "${rtl[@]}") <(cat "${edited[@]}"); then
+    echo "$BENCH_EDIT changed nothing"
+    exit 2
+  fi
+  diff <(cat "${rtl[@]}") <(cat "${edited[@]}") | grep '^[<>]' || true
+  rtl=("${edited[@]}")
+fi
+
 verilator --binary --timing -Wno-fatal --timescale 1ns/1ps -j 4 --top-module voq_top_tb -Mdir "$build" \
   -o voq_top_tb "${rtl[@]}" tb/models/*.sv "${cells[@]}" "${bench[@]}" > "$build/build.log" 2>&1 \
-  || { grep -m 20 '%Error' "$build/build.log"; exit 1; }
+  || { grep -m 20 '%Error' "$build/build.log"; exit 2; }
 
 status=0
 total=0

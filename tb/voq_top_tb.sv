@@ -1375,6 +1375,35 @@ module voq_top_tb;
     for (int s = 0; s < SLICES; s++)
       check_turns(s, dest_egress_cycle[turn_first[s]], dest_egress_cycle[turn_second[s]]);
 
+    // one cell of every slice and destination, with the credits held back
+    // until the lane updates are old, so that only the request bits can let
+    // the grants go
+    for (int d = 0; d < DESTINATIONS; d++)
+      credit_hold[d] = 1;
+    for (int d = 0; d < DESTINATIONS; d++)
+      for (int s = 0; s < SLICES; s++)
+        offer_cells(s, 4 * d + s % 4, 1);
+    wait_offers_taken();
+    wait_cycles(40);
+    for (int d = 0; d < DESTINATIONS; d++)
+      credit_hold[d] = 0;
+    for (int d = 0; d < DESTINATIONS; d++)
+      wait_dest_empty(d, 400);
+
+    // two spare credits on every destination, and one cell of one destination
+    // a slice at a time, so that every shallow pair gets one grant and no more
+    for (int d = 0; d < DESTINATIONS; d += 2)
+      inject_word.push_back(credit_lane(d + 1, 2) << 32 | credit_lane(d, 2));
+    wait_cycles(link_delay + 20);
+    for (int r = 0; r < DESTINATIONS; r++) begin
+      for (int s = 0; s < SLICES; s++)
+        offer_cells(s, 4 * ((r + 4 * s) % DESTINATIONS) + s % 4, 1);
+      wait_offers_taken();
+      for (int s = 0; s < SLICES; s++)
+        wait_dest_empty((r + 4 * s) % DESTINATIONS, 100);
+      wait_cycles(8);
+    end
+
     // an idle request lane shows destination 0, so every slice holds a cell
     // of destination 0 until its credits come
     for (int s = 0; s < SLICES; s++)

@@ -121,9 +121,12 @@ module voq_top #(
   logic [7:0][7:0]     chain;
   logic [7:0]          slice_ing_valid;
   logic [7:0]          slice_ing_ready;
-  logic [7:4]          slice_egr_valid;
-  logic [7:4][7:0]     slice_egr_flow;
-  logic [7:4][511:0]   slice_egr_data;
+  logic [7:0]          slice_egr_valid;
+  logic [7:0][7:0]     slice_egr_flow;
+  logic [7:0][511:0]   slice_egr_data;
+  logic [3:0]          egress_valid;
+  logic [3:0][7:0]     egress_flow;
+  logic [3:0][511:0]   egress_data;
   logic [7:0][1:0]     slice_req_valid;
   logic [7:0][11:0]    slice_req_dest;
   logic [7:0][1:0]     slice_req_any;
@@ -266,9 +269,9 @@ module voq_top #(
     .ing_ready  (slice_ing_ready[0]),
     .ing_flow   (ing0_flow),
     .ing_data   (ing0_data),
-    .egr_valid  (egr0_valid),
-    .egr_flow   (egr0_flow),
-    .egr_data   (egr0_data),
+    .egr_valid  (slice_egr_valid[0]),
+    .egr_flow   (slice_egr_flow[0]),
+    .egr_data   (slice_egr_data[0]),
     .gnt_valid  (gnt_valid[0]),
     .gnt_dest   (gnt_dest[0]),
     .req_valid  (slice_req_valid[0]),
@@ -312,9 +315,9 @@ module voq_top #(
     .ing_ready  (slice_ing_ready[1]),
     .ing_flow   (ing1_flow),
     .ing_data   (ing1_data),
-    .egr_valid  (egr1_valid),
-    .egr_flow   (egr1_flow),
-    .egr_data   (egr1_data),
+    .egr_valid  (slice_egr_valid[1]),
+    .egr_flow   (slice_egr_flow[1]),
+    .egr_data   (slice_egr_data[1]),
     .gnt_valid  (gnt_valid[1]),
     .gnt_dest   (gnt_dest[1]),
     .req_valid  (slice_req_valid[1]),
@@ -358,9 +361,9 @@ module voq_top #(
     .ing_ready  (slice_ing_ready[2]),
     .ing_flow   (ing2_flow),
     .ing_data   (ing2_data),
-    .egr_valid  (egr2_valid),
-    .egr_flow   (egr2_flow),
-    .egr_data   (egr2_data),
+    .egr_valid  (slice_egr_valid[2]),
+    .egr_flow   (slice_egr_flow[2]),
+    .egr_data   (slice_egr_data[2]),
     .gnt_valid  (gnt_valid[2]),
     .gnt_dest   (gnt_dest[2]),
     .req_valid  (slice_req_valid[2]),
@@ -404,9 +407,9 @@ module voq_top #(
     .ing_ready  (slice_ing_ready[3]),
     .ing_flow   (ing3_flow),
     .ing_data   (ing3_data),
-    .egr_valid  (egr3_valid),
-    .egr_flow   (egr3_flow),
-    .egr_data   (egr3_data),
+    .egr_valid  (slice_egr_valid[3]),
+    .egr_flow   (slice_egr_flow[3]),
+    .egr_data   (slice_egr_data[3]),
     .gnt_valid  (gnt_valid[3]),
     .gnt_dest   (gnt_dest[3]),
     .req_valid  (slice_req_valid[3]),
@@ -862,6 +865,52 @@ module voq_top #(
     .q     (slice_reset_n)
   );
 
+  // Egress gates of slices 0 to 3, beside their ports. These slices take a
+  // core reset a cycle late, through the copy, so the gates close their egress
+  // on the first edge, as the outer clamps do for slices 4 to 7.
+  for (genvar i = 0; i < 4; i++) begin : g_egress_gate
+    logic egress_open;
+
+    voq_top_stage #(.WIDTH(1)) u_open (
+      .clk   (clk_core),
+      .rst_n (gate_rst_n),
+      .hold  (1'b0),
+      .d     (1'b1),
+      .q     (egress_open)
+    );
+
+    voq_clamp u_gate_valid (
+      .data_in  (slice_egr_valid[i]),
+      .enable   (egress_open),
+      .data_out (egress_valid[i])
+    );
+
+    voq_clamp #(.WIDTH(8)) u_gate_flow (
+      .data_in  (slice_egr_flow[i]),
+      .enable   (egress_open),
+      .data_out (egress_flow[i])
+    );
+
+    voq_clamp #(.WIDTH(512)) u_gate_data (
+      .data_in  (slice_egr_data[i]),
+      .enable   (egress_open),
+      .data_out (egress_data[i])
+    );
+  end
+
+  assign egr0_valid = egress_valid[0];
+  assign egr0_flow = egress_flow[0];
+  assign egr0_data = egress_data[0];
+  assign egr1_valid = egress_valid[1];
+  assign egr1_flow = egress_flow[1];
+  assign egr1_data = egress_data[1];
+  assign egr2_valid = egress_valid[2];
+  assign egr2_flow = egress_flow[2];
+  assign egr2_data = egress_data[2];
+  assign egr3_valid = egress_valid[3];
+  assign egr3_flow = egress_flow[3];
+  assign egr3_data = egress_data[3];
+
   // always-on slices connect straight through
   for (genvar i = 0; i < 4; i++) begin : g_always_on
     assign req_valid[i] = slice_req_valid[i];
@@ -959,7 +1008,6 @@ module voq_top #(
   // credits and grants
   voq_top_credits #(.DESTINATIONS(DESTINATIONS)) u_credits (
     .clk           (clk_core),
-    .clk_ctrl      (clk_ctrl),
     .rst_n         (east_rst_n[0]),
     .test_mode     (test_mode),
     .credit_valid  (credit_valid),
@@ -975,6 +1023,7 @@ module voq_top #(
     .credit_two    (credit_two),
     .overflow      (credit_overflow),
     .shortfall     (credit_shortfall),
+    .ctrl_phase    (ctrl_phase),
     .read_index    (credit_index),
     .read_value    (credit_value)
   );

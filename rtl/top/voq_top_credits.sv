@@ -2,7 +2,6 @@ module voq_top_credits #(
   parameter int DESTINATIONS = 64
 ) (
   input  logic                    clk,
-  input  logic                    clk_ctrl,
   input  logic                    rst_n,
   input  logic                    test_mode,
   input  logic [1:0]              credit_valid,
@@ -18,6 +17,7 @@ module voq_top_credits #(
   output logic [DESTINATIONS-1:0] credit_two,
   output logic                    overflow,
   output logic                    shortfall,
+  input  logic                    ctrl_phase,
   input  logic [5:0]              read_index,
   output logic [11:0]             read_value
 );
@@ -217,10 +217,15 @@ module voq_top_credits #(
     end
   end
 
-  // Register read, a debt reading as no credits. The value is registered on
-  // clk_ctrl here, so that the long way to the AXI slave at the west end gets
-  // a whole clk_ctrl cycle; the slave waits a cycle for it.
+  // Register read, a debt reading as no credits. read_value is on clk_core and
+  // loads only at the edges at which clk_ctrl rises, so that clk_ctrl has no
+  // load at this end. The phase comes from the west end and is registered here
+  // a cycle early, inverted, since it toggles. While both domains are in reset
+  // it stays 0, and the slave reads nothing then. The paths to and from the
+  // slave keep a whole clk_ctrl cycle as multicycle paths.
   logic [12:0] selected;
+  logic        read_edge;
+  logic        read_load;
 
   always_comb begin
     selected = '0;
@@ -229,8 +234,27 @@ module voq_top_credits #(
     end
   end
 
-  always_ff @(posedge clk_ctrl) begin
-    read_value <= selected[12] ? 12'd0 : selected[11:0];
+  always_ff @(posedge clk) begin
+    read_edge <= ~ctrl_phase;
   end
+
+  // the gate passes every pulse in test mode
+  assign read_load = read_edge | test_mode;
+
+  always_ff @(posedge clk) begin
+    if (read_load) begin
+      read_value <= selected[12] ? 12'd0 : selected[11:0];
+    end
+  end
+
+  // The multicycle paths to and from the slave hold only while read_value
+  // loads, and read_index changes, at the edges at which clk_ctrl rises.
+  // Every testbench run checks this.
+  read_load_at_ctrl_edge: assert property (@(posedge clk) read_load |-> ctrl_phase)
+    else $fatal(1, "read_value loads between clk_ctrl edges");
+
+  read_index_at_ctrl_edge: assert property (@(posedge clk)
+    !$isunknown($past(read_index)) && $changed(read_index) |-> $past(ctrl_phase))
+    else $fatal(1, "read_index changed between clk_ctrl edges");
 
 endmodule

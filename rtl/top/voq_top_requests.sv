@@ -17,39 +17,74 @@ module voq_top_requests #(
 
   logic                         isolated_copy;
   logic                         isolated_q;
+  logic                         isolated_late;
+  logic [7:0][1:0]              lane_valid;
+  logic [7:0][11:0]             lane_dest;
+  logic [7:0][1:0]              lane_any;
+  logic [7:0][1:0]              lane_deep;
   logic [7:0]                   clear;
   logic [7:0][DESTINATIONS-1:0] hit0;
   logic [7:0][DESTINATIONS-1:0] hit1;
   logic [7:0][DESTINATIONS-1:0] keep;
+  logic [7:0][DESTINATIONS-1:0] any_next;
+  logic [7:0][DESTINATIONS-1:0] deep_next;
+  logic [7:0][DESTINATIONS-1:0] held_any;
+  logic [7:0][DESTINATIONS-1:0] held_deep;
+
+  // The lanes of the far slices cross up to 1.15 mm of channel, so they land
+  // in plain flops here and are decoded a cycle later. The table then holds
+  // the state of a cycle earlier, and any and deep are taken from its next
+  // value, which keeps the ports as they were.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lane_valid <= '0;
+    end else begin
+      lane_valid <= req_valid;
+    end
+    lane_dest <= req_dest;
+    lane_any <= req_any;
+    lane_deep <= req_deep;
+  end
 
   // The copy of isolation follows the sequencer a cycle later, on the same
-  // edge as the inner clamps, which sit beside the slices.
+  // edge as the inner clamps, which sit beside the slices. The clear takes one
+  // stage more, as the lanes do.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       isolated_copy <= 1'b1;
       isolated_q <= 1'b1;
+      isolated_late <= 1'b1;
     end else begin
       isolated_copy <= isolated;
       isolated_q <= isolated_copy;
+      isolated_late <= isolated_q;
     end
   end
 
   // the clamps hold the lanes of slices 4 to 7 at 0 while they are isolated,
-  // so their bits are cleared once, when isolation starts
+  // so their bits are cleared once, when isolation starts; both lanes carry
+  // the same bits when they name one destination
   always_comb begin
     for (int s = 0; s < 8; s++) begin
-      clear[s] = (s >= 4) & isolated_copy & ~isolated_q;
+      clear[s] = (s >= 4) & isolated_q & ~isolated_late;
       for (int d = 0; d < DESTINATIONS; d++) begin
-        hit0[s][d] = req_valid[s][0] & (req_dest[s][5:0] == 6'(d));
-        hit1[s][d] = req_valid[s][1] & (req_dest[s][11:6] == 6'(d));
+        hit0[s][d] = lane_valid[s][0] & (lane_dest[s][5:0] == 6'(d));
+        hit1[s][d] = lane_valid[s][1] & (lane_dest[s][11:6] == 6'(d));
         keep[s][d] = ~clear[s] & ~hit0[s][d] & ~hit1[s][d];
+        any_next[s][d] = (hit0[s][d] & lane_any[s][0]) | (hit1[s][d] & lane_any[s][1])
+                         | (keep[s][d] & held_any[s][d]);
+        deep_next[s][d] = (hit0[s][d] & lane_deep[s][0]) | (hit1[s][d] & lane_deep[s][1])
+                          | (keep[s][d] & held_deep[s][d]);
       end
     end
   end
 
-  // request bits, clock gated per slice and group of eight destinations; both
-  // lanes carry the same bits when they name one destination. The bits are
-  // stored inverted, since the kit's flops have only an inverted output.
+  assign any = any_next;
+  assign deep = deep_next;
+
+  // request bits, clock gated per slice and group of eight destinations. The
+  // bits are stored inverted, since the kit's flops have only an inverted
+  // output.
   for (genvar s = 0; s < 8; s++) begin : g_slice
     for (genvar g = 0; g < GROUPS; g++) begin : g_group
       localparam int FIRST = 8 * g;
@@ -67,21 +102,17 @@ module voq_top_requests #(
       );
 
       always_ff @(posedge group_clock) begin
-        for (int k = 0; k <= LAST - FIRST; k++) begin
-          if (!rst_n) begin
-            none_bits[k] <= 1'b1;
-            shallow_bits[k] <= 1'b1;
-          end else begin
-            none_bits[k] <= ~((hit0[s][FIRST+k] & req_any[s][0]) | (hit1[s][FIRST+k] & req_any[s][1])
-                              | (keep[s][FIRST+k] & ~none_bits[k]));
-            shallow_bits[k] <= ~((hit0[s][FIRST+k] & req_deep[s][0]) | (hit1[s][FIRST+k] & req_deep[s][1])
-                                 | (keep[s][FIRST+k] & ~shallow_bits[k]));
-          end
+        if (!rst_n) begin
+          none_bits <= '1;
+          shallow_bits <= '1;
+        end else begin
+          none_bits <= ~any_next[s][LAST:FIRST];
+          shallow_bits <= ~deep_next[s][LAST:FIRST];
         end
       end
 
-      assign any[s][LAST:FIRST] = ~none_bits;
-      assign deep[s][LAST:FIRST] = ~shallow_bits;
+      assign held_any[s][LAST:FIRST] = ~none_bits;
+      assign held_deep[s][LAST:FIRST] = ~shallow_bits;
     end
   end
 
