@@ -1,10 +1,13 @@
 include = "signoff/voq_top.limits.toml"
 design = "designs/voq_top.json"
 
+[vars]
+layout = "build/top"
+
 [files]
-synth = "build/top/synth.v"
-def = "build/top/final.def"
-gds = "build/top/final.gds"
+synth = "$layout/synth.v"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
 
 [[mode]]
 name = "func"

@@ -48,6 +48,56 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Synthesis names some cells of these units after the top, where their logic
+# meets at a unit's port (the request table's next state, which feeds both the
+# table and the arbiter). Such a cell joins an end when every cell that it
+# reaches over its signal nets lies in that end's units or joins it too.
+set side_of {}
+dict for {side cells} $unit_cells {
+  foreach inst $cells {
+    dict set side_of [$inst getName] $side
+  }
+}
+for {set pass 0} {$pass < 4} {incr pass} {
+  set joined 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $side_of $name] || [string match u_* $name] || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    set sides {}
+    set foreign 0
+    foreach term [$inst getITerms] {
+      set net [$term getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getITermCount] > 64} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set other_name [[$other getInst] getName]
+        if {$other_name eq $name} {
+          continue
+        }
+        if {[dict exists $side_of $other_name]} {
+          dict set sides [dict get $side_of $other_name] 1
+        } elseif {[string match u_* $other_name]} {
+          set foreign 1
+        }
+      }
+    }
+    if {!$foreign && [dict size $sides] == 1} {
+      set side [lindex [dict keys $sides] 0]
+      dict set side_of $name $side
+      dict lappend unit_cells $side $inst
+      dict incr unit_area $side [expr {[[$inst getMaster] getWidth] * [[$inst getMaster] getHeight]}]
+      incr joined
+    }
+  }
+  puts "floorplan: pass $pass, $joined cells of the top's name join an end"
+  if {$joined == 0} {
+    break
+  }
+}
+
 # outline
 # Slices stand on a 0.432 um step in x, where the sites (0.054) meet the M5
 # tracks (0.048), so that their edge pins line up with the die's. The channel

@@ -25,7 +25,8 @@ foreach group [$block getGroups] {
 # buffers the long nets again below, on their own layers.
 remove_buffers
 
-# The copies of the sequencer's controls stand beside what they drive, and
+# The copies of the sequencer's controls and the egress gates' enables stand
+# beside what they drive, and
 # the ingress gates and registers and the ends of the scan chains beside
 # their ports, which have the ports' budgets. Their way from the die's ends
 # or the slices has a cycle.
@@ -61,7 +62,7 @@ foreach inst [$block getInsts] {
         }
       }
     }
-  } elseif {[[$inst getMaster] isSequential] && [regexp {^(u_reset_copy|u_isolation\d\.u_(inner|outer)_copy)} $name]} {
+  } elseif {[[$inst getMaster] isSequential] && [regexp {^(u_reset_copy|u_isolation\d\.u_(inner|outer)_copy|g_egress_gate\\?\[\d\\?\]\.u_open)} $name]} {
     # The flops have QN alone, so most copies reach their loads through an
     # inverter. The loads are taken behind it, and it moves with the copy.
     foreach iterm [$inst getITerms] {
