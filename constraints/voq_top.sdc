@@ -114,9 +114,14 @@ proc slice_ports {pattern} {
 }
 
 if {$mode eq "shift"} {
-  # tester side of scan shift, every port; power-good is driven with the
-  # shift clock here
-  port_budget $core input 4000 [all_inputs -no_clocks]
+  # tester side of scan shift, every port but the asynchronous power-good
+  set tester_inputs {}
+  foreach port [all_inputs -no_clocks] {
+    if {[get_full_name $port] ne "pwr_sw_good"} {
+      lappend tester_inputs $port
+    }
+  }
+  port_budget $core input 4000 $tester_inputs
   port_budget $core output 4000 [all_outputs]
 
   # The tester holds both resets released while it shifts, since a reset

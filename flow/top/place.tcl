@@ -55,9 +55,23 @@ foreach inst [$block getInsts] {
       lappend points [middle [[$block findBTerm $port] getBBox]]
     }
   } elseif {[regexp {^u_scan_end\.} $name]} {
+    # a chain end reaches its port straight or through an inverter, which
+    # moves with it
     foreach iterm [$inst getITerms] {
-      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-        foreach bterm [[$iterm getNet] getBTerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set nets [list [$iterm getNet]]
+      foreach load [[$iterm getNet] getITerms] {
+        set follower [$load getInst]
+        set output [$follower findITerm Y]
+        if {[$load isInputSignal] && [string match INV* [[$follower getMaster] getName]] && [$output getNet] ne "NULL"} {
+          lappend followers $follower
+          lappend nets [$output getNet]
+        }
+      }
+      foreach net $nets {
+        foreach bterm [$net getBTerms] {
           lappend points [middle [$bterm getBBox]]
         }
       }
