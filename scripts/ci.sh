@@ -85,8 +85,8 @@ export -f signoff_run top_synthesis
 
 step lock "" signoff lock
 
-step slice-function "" signoff_run signoff/voq_slice.toml --only lock,design,bench,mutants -j 8 --out build/signoff/ci_slice_function
-step top-function "" signoff_run signoff/voq_top.toml --only lock,design,bench,mutants -j 8 --out build/signoff/ci_top_function
+step slice-function "" signoff_run signoff/voq_slice.toml --only lock,design,bench,mutants,coverage -j 8 --out build/signoff/ci_slice_function
+step top-function "" signoff_run signoff/voq_top.toml --only lock,design,bench,mutants,coverage -j 8 --out build/signoff/ci_top_function
 
 step slice-place "" make slice-place
 step slice-check "slice-place" make slice-check
