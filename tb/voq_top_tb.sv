@@ -402,9 +402,8 @@ module voq_top_tb;
       disable monitor;
     end
 
-    // scan and phase
-    if (scan_out !== 16'h0000)
-      fail($sformatf("scan_out %h, expected 0", scan_out));
+    // Phase. scan_out is not judged: the RTL ties it to 0, but in a netlist
+    // it carries the chains' last flops, which change in functional operation.
     if (ctrl_phase !== phase_before)
       phase_changes++;
     if (!known(ctrl_phase))
@@ -1230,6 +1229,54 @@ module voq_top_tb;
     end
   endtask
 
+  // Slices 5 and 6 hold a backlog of destination 26, and slice 6 one of 27
+  // as well. Slice 6 must get turns on 26 while slice 5 is served there. The
+  // pass starts the credits on an even or odd cycle, because a pointer that
+  // moved on a lost pick would fall in step with the rotating priority on one
+  // of the two and never win.
+  task automatic check_shared_destination(int pass);
+    int left [2];
+    int run;
+    credit_hold[26] = 1;
+    credit_hold[27] = 1;
+    model.apply_all_credits();
+    if (model.credits(26) != 0 || model.credits(27) != 0)
+      fail("credits of destination 26 or 27 left over before the shared destination run");
+    offer_cells(5, 104, 24);
+    offer_cells(6, 105, 8);
+    offer_cells(6, 108, 24);
+    wait_offers_taken(5, 6);
+    wait_cycles(40);
+    left[0] = model.dest_cells(5, 26);
+    left[1] = model.dest_cells(6, 26);
+    dest_egress_cycle[26].delete();
+    dest_egress_slice[26].delete();
+    while (cycle % 2 != pass)
+      @(posedge clk_core);
+    log_egress = 1;
+    inject_word.push_back(credit_lane(27, 24) << 32 | credit_lane(26, 32));
+    wait_dest_empty(26, 300);
+    wait_dest_empty(27, 400);
+    log_egress = 0;
+
+    run = 0;
+    foreach (dest_egress_slice[26][k]) begin
+      if (dest_egress_slice[26][k] == 5) begin
+        run++;
+        if (run > 8 && left[1] > 0) begin
+          fail($sformatf("slice 5 got destination 26 %0d times in a row while slice 6 waited (pass %0d)", run, pass));
+          break;
+        end
+        left[0]--;
+      end else begin
+        run = 0;
+        left[1]--;
+      end
+    end
+    credit_hold[26] = 0;
+    credit_hold[27] = 0;
+  endtask
+
   task automatic test_contention();
     int total [2];
     int run, run_slice, left [2];
@@ -1375,9 +1422,8 @@ module voq_top_tb;
     for (int s = 0; s < SLICES; s++)
       check_turns(s, dest_egress_cycle[turn_first[s]], dest_egress_cycle[turn_second[s]]);
 
-    // one cell of every slice and destination, with the credits held back
-    // until the lane updates are old, so that only the request bits can let
-    // the grants go
+    // one cell of every slice and destination, credits held until every
+    // request bit is set
     for (int d = 0; d < DESTINATIONS; d++)
       credit_hold[d] = 1;
     for (int d = 0; d < DESTINATIONS; d++)
@@ -1390,8 +1436,14 @@ module voq_top_tb;
     for (int d = 0; d < DESTINATIONS; d++)
       wait_dest_empty(d, 400);
 
-    // two spare credits on every destination, and one cell of one destination
-    // a slice at a time, so that every shallow pair gets one grant and no more
+    // two slices on destination 26, one of them also on 27
+    for (int pass = 0; pass < 2; pass++)
+      check_shared_destination(pass);
+
+    // Every destination gets two spare credits, then each slice and
+    // destination in turn gets one cell. The spare credit leaves only the
+    // shallow rule to stop a second grant, which would find no cell and set
+    // the slice's ERROR bit 0.
     for (int d = 0; d < DESTINATIONS; d += 2)
       inject_word.push_back(credit_lane(d + 1, 2) << 32 | credit_lane(d, 2));
     wait_cycles(link_delay + 20);
@@ -1403,6 +1455,9 @@ module voq_top_tb;
         wait_dest_empty((r + 4 * s) % DESTINATIONS, 100);
       wait_cycles(8);
     end
+    for (int s = 0; s < SLICES; s++)
+      reg_check(slice_address(s, SLICE_ERROR), {28'd0, slice_error[s]},
+                $sformatf("slice %0d ERROR after one cell of each destination", s));
 
     // an idle request lane shows destination 0, so every slice holds a cell
     // of destination 0 until its credits come
@@ -1869,6 +1924,7 @@ module voq_top_tb;
 
   // VDD_SW lost with cells waiting for credits, while on and while draining
   task automatic test_supply_loss();
+    logic [31:0] data;
     credit_delay = 30;
     start();
     for (int d = 20; d < 24; d++)
@@ -1890,11 +1946,24 @@ module voq_top_tb;
     for (int d = 16; d < 32; d++)
       credit_hold[d] = 0;
     wait_cycles(200);
+
+    // Spare credits go to destinations that only slices 5 and 7 had. A request
+    // bit kept from before the loss would then draw a grant after power-up,
+    // which finds no cell and sets the slice's ERROR bit 0.
+    inject_word.push_back(credit_lane(23, 2) << 32 | credit_lane(22, 2));
+    inject_word.push_back(credit_lane(29, 2) << 32 | credit_lane(28, 2));
+    inject_word.push_back(credit_lane(31, 2) << 32 | credit_lane(30, 2));
     supply_fault = 0;
     wait_cycles(20);
     power_target(1);
     wait_ready(4, 7, 1500);
-    wait_cycles(200);
+    do
+      reg_read(PWR_STATUS, data);
+    while (data[3:0] != ON && cycle < cycle_limit - 100);
+    wait_cycles(40);
+    for (int s = 4; s < SLICES; s++)
+      reg_check(slice_address(s, SLICE_ERROR), {28'd0, slice_error[s]}, $sformatf("slice %0d ERROR after power-up", s));
+    wait_cycles(160);
 
     // lost again while draining
     for (int d = 20; d < 24; d++)

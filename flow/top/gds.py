@@ -17,13 +17,14 @@ no_layout = re.compile(r"fake(ram|regfile).*")
 technology = pya.Technology()
 technology.load(os.path.join(platform, "KLayout", "asap7.lyt"))
 
-# LEF paths of the technology file count from the DEF's folder, so they are
-# given here in full
+# LEF paths count from the DEF's folder, so they are given here in full; with
+# a relative path the reader makes a dummy slice without its outline and
+# places the mirrored row wrongly
 options = technology.load_layout_options
 lefdef = options.lefdef_config
 lefdef.lef_files = [os.path.join(platform, "lef", "asap7_tech_1x_201209.lef")] + [
     os.path.join(platform, "lef", f"asap7sc7p5t_28_{tag}_1x_220121a.lef") for tag in tags
-] + [os.environ["SLICE_LEF"]]
+] + [os.path.abspath(os.environ["SLICE_LEF"])]
 
 # routed design, with the LEF's abstracts for the cells and the slices
 layout = pya.Layout()

@@ -19,12 +19,14 @@ foreach net {VDD VDD_SW} {
 }
 set_pdnsim_net_voltage -net VSS -voltage 0
 
-# Each slice draws 1.25 times its full load: its macros at one access a cycle
-# (8 x 4 + 9 x 1 + 2 x 2 mW) and the 14.3 mW of cells that the routed
-# slice's workload window gives at SS. The top's cells draw what the timing
-# session gives them at its default activity. In func_sw_off, slices 4 to 7
-# draw nothing and their clamps are held by case analysis.
-set slice_power [expr {1.25 * (0.045 + 0.0143)}]
+# Each slice draws its full load: its macros at one access a cycle (8 x 4 +
+# 9 x 1 + 2 x 2 mW) and the 14.3 mW of cells that the routed slice's workload
+# window gives at SS. The limit of 2.0% counts at this power, since 3% at 1.25
+# times full load is 2.4% at full load, of which the slice has 0.4%. The top's
+# cells draw what the timing session gives them at its default activity. In
+# func_sw_off, slices 4 to 7 draw nothing and their clamps are held by case
+# analysis.
+set slice_power [expr {0.045 + 0.0143}]
 foreach inst [$block getInsts] {
   if {[regexp {^u_slice(\d)$} [$inst getName] -> index]} {
     set power [expr {$mode eq "func_sw_off" && $index >= 4 ? 0.0 : $slice_power}]
