@@ -109,8 +109,8 @@ its sign-off has not been run.
 Placement
 =========
 
-The block is 1,321.1 x 277.6 um. Its height follows the slice outline, which can still
-change until the RTL freeze. Its cell ports are on the north edge (slices 4 to 7)
+The block is 1,323.088 x 268.92 um, on the slice outline of 311.472 x 118.8 um that the
+frozen RTL gives. Its cell ports are on the north edge (slices 4 to 7)
 and the south edge (slices 0 to 3), 4,172 on each at 0.288 um, so each instance sits
 with its ingress parsers and egress logic abutting those edges. The ingress budget of
 450 ps assumes an abutting parser. The scheduler link leaves on the east edge with

@@ -273,10 +273,10 @@ are ``u_tail_a``, ``u_weight``, ``u_head``, ``u_link``, ``u_cal0`` to ``u_cal3``
 the grant copy at the east end and the link and calendar in the middle.
 
 The width is set by the two clusters and the row of register files. The floorplan
-takes the height from the netlist's own cell area at 53% utilization, so the outline
-follows the RTL until the RTL freeze. The first outline, 311.472 x 123.12 um, came from
-the first synthesis at 64 destinations. The current RTL gives 311.472 x 118.8 um
-(run slice_route_8 in ``runs/runs.csv``, ``runs/slice_signoff_1.rst``).
+takes the height from the netlist's own cell area at 53% utilization. The first
+outline, 311.472 x 123.12 um, came from the first synthesis at 64 destinations. The
+frozen RTL gives 311.472 x 118.8 um (``runs/slice_route_9.rst``,
+``runs/slice_signoff_2.rst``).
 
 .. list-table:: Slice outline
    :header-rows: 1
@@ -344,10 +344,8 @@ always on. Slices stand on a 0.432 um step in x, so their edge pins line up with
 die's. The gaps between slices are closed to rows by a halo, so no always-on cell is
 placed between two switched slices.
 
-The die is 1,321.1 x 277.6 um (core 1,318.9 x 275.4 um), as routed in
-``runs/top_route_2.rst``. Its height rests on the slice views of the first outline
-(123.12 um). The floorplan takes the slice's size from its abstract, so the die will
-follow the current slice outline when the top is built on its views.
+The die is 1,323.088 x 268.92 um (core 1,320.928 x 266.76 um) on the frozen slice
+outline, as routed in ``runs/top_route_3.rst``.
 
 .. list-table:: Die
    :header-rows: 1
@@ -365,17 +363,17 @@ follow the current slice outline when the top is built on its views.
      - 9.18 um, with room for two 2 um ``VDD`` straps and one 1.6 um ``VSS`` strap of M8
    * - Ends
      - Each end is the slices' keep-out (6.03 um) plus the rows that hold its units'
-       synthesized area, scan flops included, at 35%, and is at least 11 um. East:
-       1,966 / 0.35 / 275.4 = 20.4 um of rows, rounded up to 21 um, plus the keep-out,
-       27.03 um. West: 11.0 um (250 um2 of units).
+       synthesized area, scan flops included, at 35%, and is at least 11 um. Cells that
+       synthesis names after the top join the end whose units they alone reach. East:
+       2,070 / 0.35 / 266.76 = 22.2 um of rows, rounded up to 23 um, plus the keep-out,
+       29.032 um. West: 11.0 um (257 um2 of units).
    * - Width
-     - 11.0 + 4 x 311.472 + 3 x 11.664 + 27.03 = 1,318.9 um, plus two margins of
+     - 11.0 + 4 x 311.472 + 3 x 11.664 + 29.032 = 1,320.928 um, plus two margins of
        1.08 um
    * - Height
-     - 8.10 + 2 x 123.12 + 11.88 + 9.18 = 275.4 um with the first slice outline, plus
-       two margins of 1.08 um
+     - 8.10 + 2 x 118.8 + 11.88 + 9.18 = 266.76 um, plus two margins of 1.08 um
    * - Utilization
-     - 86.5% of the core with the slices after routing (top_route_2g in
+     - 86% of the core with the slices after routing (top_route_3 in
        ``runs/runs.csv``)
 
 The east end holds most of the top's logic, and its density is the limit. When the ends

@@ -28,3 +28,9 @@ top_route_2d,voq_top,detailed route,-241.1,-180056,1.2,0,0,,86.4,,SS and FF; lay
 top_route_2e,voq_top,final,-241.0,-178781,0.9,0,0,,86.6,67714,SS and FF extracted; single corner func SS -241.0 ps and -25.9 ns; FF hold +1.0 ps; 25435 hold buffers
 top_route_2f,voq_top,clock tree,,,,,,,,,divider gate held at the west end: latency 1033 to 1344 ps and gate 1299 ps before its registers; stopped and taken back
 top_route_2g,voq_top,final,-241.0,-52569,3.8,0,0,,86.5,66149,SS and FF extracted; copies placed behind their inverters; placement +39.2 ps; single corner func SS -241.0 ps and -36.7 ns; FF hold +3.3 ps; 23524 hold buffers
+slice_route_9,voq_slice,final,20.2,0,9.9,0,0,,56.0,37099,SS and FF extracted; RTL 8d9787b from an empty build folder; inner-edge inputs with 80 ps minimum delay; sign-off +33.3 ps (slice_signoff_2)
+top_route_3a,voq_top,final,-346.1,-131181,2.9,0,0,,86.0,,SS and FF extracted; layout mode; second run's RTL on slice_route_9 views; die 1321.1 x 268.9 um; link pins closed up after an off-die pin; sign-off func -367.5 ps
+top_route_3b,voq_top,global route,,,,1553 nets over 1431 tracks into the east end,,,,,lanes registered and credit read on clk_core; 2163 cells named after the top outside the fences
+top_route_3c,voq_top,final,-313.0,-604322,4.3,0,0,,86.0,,SS and FF extracted; layout mode; top-named cells in the east end (29.0 um); sign-off func -323.9 ps at u_slice4 lanes
+top_route_3d,voq_top,clock tree,,,-8876.0,,,,,,scan inputs as 9 and 8 cycle multicycle paths in the layout mode; hold checked 8 core periods late into clk_ctrl; stopped
+top_route_3e,voq_top,final,-246.7,-124087,8.3,0,0,,86.0,,SS and FF extracted; layout mode; scan inputs false in functional modes and bounded at 10 ns in layout; chain ends beside their ports; die 1323.088 x 268.92 um
