@@ -301,3 +301,62 @@ gave the findings below. They changed the specification and were reviewed in the
        outer clamps do for slices 4 to 7.
      - The four-state reset check, which samples from the first edge and fails
        there on a netlist without the gates
+   * - L6
+     - In the slice's first whole sign-off (``runs/slice_signoff_1.rst``) seven
+       register-bus inputs miss setup by up to 13.0 ps. With a minimum input delay of 0
+       the hold repair pads each with about 80 ps of buffers, out of the 181 ps that the
+       inner-edge budget leaves inside the slice.
+     - Serious
+     - The inner-edge inputs keep 80 ps of minimum delay in every mode, which the top
+       guarantees by closing hold at the slice pins against the slice's timing view.
+     - Slice sign-off (``runs/slice_signoff_2.rst``, +33.3 ps), flat timing
+       (``runs/flat_timing_1.rst``)
+   * - L7
+     - With the request lanes registered, global route of the top fails at the east end:
+       1,553 nets must cross into it over 1,431 tracks. Synthesis names 2,163 cells of
+       the request table's next state after the top, and they join no fence.
+     - Serious
+     - A cell named after the top joins the end whose units are the only named cells
+       that it reaches, and the end is sized with it.
+     - Top routing (``runs/top_route_3.rst``, steps 3b and 3c)
+   * - L8
+     - The first whole sign-off of the top fails LVS: slices 4 to 7 are not at their
+       places in the GDS. With a relative LEF path the merge made a dummy slice and
+       mirrored the north row onto the south row.
+     - Serious
+     - The merge takes the slice's LEF by its full path.
+     - Top sign-off (``runs/top_signoff_1.rst``)
+   * - L9
+     - The timer times the scan chains' hops in the functional modes, some across the
+       die, and a chain end flop stands 620 um from its ``scan_out`` pin behind an
+       inverter that placement did not follow (-282 ps).
+     - Minor
+     - Scan inputs are false paths in the functional modes, where ``scan_en`` is 0, and
+       the chain end moves to its pin with the inverter.
+     - Top routing (``runs/top_route_3.rst``), scan shift through every chain
+       (``runs/top_checks_1.rst``)
+   * - L10
+     - The far slices' request lanes and grants cross up to 1.15 mm in one cycle. In the
+       routed top they miss by up to 301 ps (lanes of slice 4) and 209 ps (its grants):
+       the slice's clock to output takes 397 ps and the wire 1.1 ns.
+     - Serious
+     - Open. A stage on the lanes and grants of the far slices adds a cycle to the
+       request-to-grant loop, so the deep threshold and the recent-grant window must
+       grow with it. That changes the specification and the slice, and the plan is
+       reviewed before it.
+     - Top routing (``runs/top_route_3.rst``), flat timing (``runs/flat_timing_1.rst``)
+   * - L11
+     - The top's gate-level runs fail from random starts: the data memory wrapper's
+       assertion on a read and a write in one cycle fires in the first cycles, before
+       the top's synchronous copies have put the slices into reset.
+     - Minor
+     - Open. The assertion is to hold only while the slice is out of reset, and the
+       copies that reset the slices are to be cleared by the reset port at once, as the
+       reset tree is.
+     - Top sign-off (``runs/top_signoff_1.rst``)
+   * - L12
+     - The top's ``VDD`` drops 2.15% at the north half of the west end, against the top's
+       2.0%, where the bump map gives the column's bumps to ``VDD_SW``.
+     - Minor
+     - Open. A ``VDD`` bump in that column or a wider ``VDD`` strap along the west end.
+     - Drop check (``runs/top_checks_1.rst``)
