@@ -18,3 +18,14 @@ voq_slice,setup_slack_ns,0.033285
 voq_slice,synth_cells,28288
 voq_slice,timed_endpoints,27964
 voq_slice,wire_length_um,440512
+voq_top,bench_egress_cells_per_cycle,8
+voq_top,bench_ingress_cells_per_cycle,8
+voq_top,cell_area_um2,7978.95
+voq_top,core_area_um2,352362
+voq_top,die_area_um2,355805
+voq_top,hold_slack_ns,0.003445
+voq_top,period_ns,1.111
+voq_top,power_mw,869.952
+voq_top,setup_slack_ns,-0.277843
+voq_top,synth_cells,22429
+voq_top,wire_length_um,765526

@@ -58,11 +58,29 @@ Results
   PASS  lvs          7 of 7 items passed
   PASS  routing      5 of 5 items passed
 
-The DRC had checked 668 of its 719 windows, at about 2.6 hours on six
-threads, when this record was written, and the checks that follow it
-(clocks, sdc, constrained, exceptions, levels, goals and the record) had not
-reported. The run has no verdict here, so the top has no DRC result and no
-recorded figures yet.
+::
+
+  ERROR sdc          0 of 1 items passed, 8814 s
+          error run: openroad had not finished after 60 minutes (patience = 3 triples every time-out);
+          see .../timing/func/SS/audit.log
+  ERROR exceptions   0 of 1 items passed      (the same audit)
+  ERROR clocks       0 of 1 items passed      (the same audit)
+  ERROR constrained  0 of 1 items passed      (the same audit)
+  PASS  drc          3 of 3 items passed, 9132 s
+          note: the deck ran on 719 of the die's 3591 windows; --seed draws others
+          note: 712842 markers lie in 17 rules that stock blocks break too, and are not judged
+  PASS  levels       1 of 1 items passed
+  PASS  goals        2 of 2 items passed
+  N/A   record       11 figures were written to runs/signoff.csv, not compared
+  figures: ... synth_cells=22429 die_area_um2=3.558e+05 cell_area_um2=7978.9 wire_length_um=7.6553e+05
+           power_mw=869.95 period_ns=1.111 setup_slack_ns=-0.27784 hold_slack_ns=0.003445
+  SIGNOFF FAIL voq_top (not signed off): 22 passed; failed: gatesim, ir, slack, clocks, sdc, constrained, exceptions
+
+The run took 2 h 32 min. The audit of the functional constraints at SS,
+which the sdc, exceptions, clocks and constrained checks read, did not end
+within its hour on the routed top, while the same checks pass in about two
+minutes on the synthesized netlist (the early run in CI). Its cause was not
+found in this run.
 
 ==============================  ==================  ==================  ==================
 Figure                          func                func_sw_off         shift

@@ -41,12 +41,13 @@ estimates.
 
 The slice is signed off: its recorded whole run ends in SIGNOFF PASS
 (slice_signoff_2). The top is not signed off. It routes to a GDS with no
-router marker, and its whole sign-off (top_signoff_1) fails setup, the
-gate-level runs and the drop, as listed in `signoff/pending`. Its DRC, about
-2.6 hours for 719 windows on six threads, had not ended when these figures
-were written, so the top has no DRC verdict and no recorded figures yet.
-Flat timing across both levels has run in every mode at both corners
-(flat_timing_1).
+router marker, and its recorded whole sign-off (top_signoff_1) passes 22
+checks, DRC, LVS, routing, equivalence, crossings, coverage, mutants and hold
+among them. It fails setup, the gate-level runs and the drop, and the audit
+of its functional constraints did not end within its hour, so the sdc,
+exceptions, clocks and constrained checks have no result; all stand in
+`signoff/pending`. Flat timing across both levels has run in every mode at
+both corners (flat_timing_1).
 
 The RTL is frozen at commit `13dcc5b`. The slice outline that 53%
 utilization gives is 311.472 x 118.8 um, and the die that it makes is
