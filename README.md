@@ -82,6 +82,8 @@ Open (each with its figure in `signoff/pending`):
   before the slices' reset has acted, from random starts, since the top
   resets the slices through synchronous copies
 - top drop: VDD 2.15% against 2.0% at the west end's north half
+- the top's constraint audit (sdc, exceptions, clocks, constrained), which
+  did not end within its hour on the routed top
 - idle power of the whole buffer
 
 ## Building and testing
