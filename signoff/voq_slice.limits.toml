@@ -13,6 +13,7 @@ top_layer = "M6"
 
 [power]
 corner = "SS"
+# the specification's memory power for IR, each macro accessed every cycle; sign-off adds it to the models' own power, so the slice's figure is above the specification's
 macro_mw.fakeram7_64x256 = 4.0
 macro_mw.fakeregfile_128x64 = 2.0
 macro_mw.fakeregfile_64x64 = 1.0
@@ -40,3 +41,8 @@ min = 1.0
 [[goal]]
 figure = "bench_grant_latency_cycles"
 max = 8
+
+# outline at RTL freeze: 311.472 x 118.8 um, from 53% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 37003

@@ -85,3 +85,8 @@ min = 8.0
 [[goal]]
 figure = "bench_egress_cells_per_cycle"
 min = 8.0
+
+# die at RTL freeze: 1,323.088 x 268.92 um, from the slice outline, two rows of four and channels of at most 12 um
+[[goal]]
+figure = "die_area_um2"
+max = 355806
