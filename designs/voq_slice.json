@@ -48,6 +48,7 @@
     "plusargs": [
       "+test=workload",
       "+test=back_to_back",
+      "+test=in_flight",
       "+test=last_cell",
       "+test=banks",
       "+test=wrap",

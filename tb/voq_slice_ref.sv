@@ -24,6 +24,16 @@ package voq_slice_ref_pkg;
   localparam int VISIBLE_AFTER = 2;
   localparam int DEFAULT_INCREMENT = 16;
 
+  // grant rule of the top
+  localparam int LANE_LAG = 4;
+  localparam int DEEP_COUNT = 6;
+  localparam int GRANT_WINDOW = 5;
+
+  // the rule of the RTL without registered grant and request crossings, taken with +short_loop
+  localparam int SHORT_LANE_LAG = 2;
+  localparam int SHORT_DEEP_COUNT = 4;
+  localparam int SHORT_GRANT_WINDOW = 3;
+
   typedef enum logic [1:0] {
     FLOW_IDLE,
     FLOW_PENDING,

@@ -26,6 +26,13 @@ module voq_slice_tb;
     int flow;
   } served_t;
 
+  typedef struct {
+    longint cycle;
+    int dest;
+    bit any;
+    bit deep;
+  } lane_update_t;
+
   // clock
   real period_ns = 1.111;
   logic clk_core = 0;
@@ -175,8 +182,19 @@ module voq_slice_tb;
   int port_stalls = 0;
   longint last_dropped = -100;
 
+  int lane_lag = LANE_LAG;
+  int deep_count = DEEP_COUNT;
+  int grant_window = GRANT_WINDOW;
+
   bit seen_any[64];
   bit seen_deep[64];
+  lane_update_t lane_history[$];
+  bit rule_any[64];
+  bit rule_deep[64];
+  longint rule_grant[64];
+  lane_update_t rule_lanes[$];
+  bit grant_outside_rule = 0;
+  int grants_checked = 0;
   int reported_total[64];
   int granted_total[64];
   int queued_total[64];
@@ -208,6 +226,7 @@ module voq_slice_tb;
   bit grant_auto = 0;
   int grant_rate = 100;
   bit grant_random = 0;
+  bit grant_to_rule = 0;
   bit grant_mask[64];
   int grant_fifo[$];
   int grant_script[longint];
@@ -237,7 +256,41 @@ module voq_slice_tb;
 
   // grant rule on the top's view
   function automatic bit legal(int d);
-    return seen_any[d] && (seen_deep[d] || cycle - issued_at[d] > 3);
+    return seen_any[d] && (seen_deep[d] || cycle - issued_at[d] > grant_window);
+  endfunction
+
+  function automatic void apply_lanes();
+    lane_update_t update;
+    while (lane_history.size() > 0 && lane_history[0].cycle <= cycle - lane_lag) begin
+      update = lane_history.pop_front();
+      seen_any[update.dest] = update.any;
+      seen_deep[update.dest] = update.deep;
+    end
+  endfunction
+
+  // the grant rule again, from the lanes and grants at the ports
+  function automatic void check_grant_rule();
+    lane_update_t update;
+    int d;
+    while (rule_lanes.size() > 0 && rule_lanes[0].cycle <= cycle - lane_lag) begin
+      update = rule_lanes.pop_front();
+      rule_any[update.dest] = update.any;
+      rule_deep[update.dest] = update.deep;
+    end
+    if (gnt_valid && !grant_outside_rule) begin
+      d = gnt_dest;
+      grants_checked++;
+      if (!rule_any[d])
+        fail($sformatf("grant to destination %0d with no request in lane updates up to cycle %0d", d,
+                       cycle - lane_lag));
+      else if (!rule_deep[d] && cycle - rule_grant[d] <= grant_window)
+        fail($sformatf("grant to shallow destination %0d %0d cycles after the last", d, cycle - rule_grant[d]));
+      rule_grant[d] = cycle;
+    end
+    for (int lane = 0; lane < 2; lane++)
+      if (req_valid[lane])
+        rule_lanes.push_back('{cycle: cycle, dest: req_dest[6 * lane +: 6], any: req_any[lane],
+                               deep: req_deep[lane]});
   endfunction
 
   function automatic int available(int d);
@@ -257,7 +310,12 @@ module voq_slice_tb;
       queued_total[d] = 0;
       issued_at[d] = -100;
       block_until[d] = -1;
+      rule_any[d] = 0;
+      rule_deep[d] = 0;
+      rule_grant[d] = -100;
     end
+    lane_history.delete();
+    rule_lanes.delete();
   endfunction
 
   function automatic string describe(logic [511:0] data);
@@ -322,7 +380,7 @@ module voq_slice_tb;
     count = model.count[d];
     if (req_dest[6 * lane +: 6] != 6'(d))
       fail($sformatf("lane %0d names destination %0d, expected %0d", lane, req_dest[6 * lane +: 6], d));
-    else if (req_any[lane] != (count != 0) || req_deep[lane] != (count >= 4))
+    else if (req_any[lane] != (count != 0) || req_deep[lane] != (count >= deep_count))
       fail($sformatf("lane %0d destination %0d any %b deep %b, count %0d", lane, d, req_any[lane],
                      req_deep[lane], count));
   endfunction
@@ -657,12 +715,12 @@ module voq_slice_tb;
       end
 
       // lanes seen by the top
+      if (phase == PHASE_READY)
+        check_grant_rule();
       for (int lane = 0; lane < 2; lane++)
-        if (req_valid[lane]) begin
-          d = req_dest[6 * lane +: 6];
-          seen_any[d] = req_any[lane];
-          seen_deep[d] = req_deep[lane];
-        end
+        if (req_valid[lane])
+          lane_history.push_back('{cycle: cycle, dest: req_dest[6 * lane +: 6], any: req_any[lane],
+                                   deep: req_deep[lane]});
 
       // grant
       if (gnt_valid) begin
@@ -785,6 +843,7 @@ module voq_slice_tb;
   function automatic void issue_bad_grant(int d);
     gnt_valid = 1;
     gnt_dest = 6'(d);
+    grant_outside_rule = 1;
   endfunction
 
   function automatic int choose_grant();
@@ -794,7 +853,7 @@ module voq_slice_tb;
     best = -1;
     best_available = 0;
     for (int d = 0; d < DESTINATIONS; d++) begin
-      if (!grant_mask[d] || !legal(d) || available(d) <= 0 || cycle <= block_until[d])
+      if (!grant_mask[d] || !legal(d) || (!grant_to_rule && available(d) <= 0) || cycle <= block_until[d])
         continue;
       options.push_back(d);
       if (available(d) > best_available || (available(d) == best_available && below(2) == 0)) begin
@@ -850,6 +909,8 @@ module voq_slice_tb;
     // grant
     gnt_valid = 0;
     gnt_dest = 6'(random32());
+    grant_outside_rule = 0;
+    apply_lanes();
     if (grant_force.exists(cycle)) begin
       issue_bad_grant(grant_force[cycle]);
       grant_force.delete(cycle);
@@ -1078,6 +1139,9 @@ module voq_slice_tb;
   task automatic run_back_to_back();
     logic [31:0] value;
     int chosen;
+    longint transfers_start;
+    longint egress_start;
+    int idle_cycles;
 
     // one flow at one cell per cycle, then granted every cycle
     send(9, 48);
@@ -1131,17 +1195,29 @@ module voq_slice_tb;
     end
     drain();
 
-    // one flow, one cell in and one out every cycle
-    send(20, 8);
+    // one flow, one cell in and one out every cycle for 1,000 cycles
+    send(20, deep_count + lane_lag + 4);
     wait_sent();
-    wait_reported(5, 8);
+    wait_reported(5, deep_count + lane_lag + 4);
     grant_mask = '{default: 0};
     grant_mask[5] = 1;
-    for (int step = 0; step < 400; step++) begin
+    for (int step = 0; step < 1100; step++) begin
+      if (step == 100) begin
+        transfers_start = transfer_total;
+        egress_start = egress_total;
+        idle_cycles = 0;
+      end
       if (ing_queue.size() == 0)
         send(20, 1);
       @(checked);
+      if (step >= 100 && last_egress_cycle != cycle - 1)
+        idle_cycles++;
     end
+    $display("FIGURE back_to_back_ingress_cells_per_cycle %0.3f", real'(transfer_total - transfers_start) / 1000.0);
+    $display("FIGURE back_to_back_egress_cells_per_cycle %0.3f", real'(egress_total - egress_start) / 1000.0);
+    expect_that(transfer_total - transfers_start == 1000 && egress_total - egress_start == 1000 && idle_cycles == 0,
+                $sformatf("one flow took %0d cells and sent %0d in 1000 cycles, %0d cycles without egress",
+                          transfer_total - transfers_start, egress_total - egress_start, idle_cycles));
     drain();
 
     // two destinations alternating, each flow granted back to back
@@ -1162,6 +1238,45 @@ module voq_slice_tb;
     read_register(ADDR_FLOW_GRANT_STATE + 9, value);
     read_register(ADDR_FLOW_GRANT_STATE + 16, value);
     read_register(ADDR_DEST_STATE + 4, value);
+  endtask
+
+  // Queues run dry with grants in flight. The grants follow the rule alone,
+  // as the top's do, without the bench's own count of the cells reported.
+  task automatic run_in_flight();
+    int d;
+    int dry;
+    int next_served;
+    longint previous[64];
+
+    grant_auto = 1;
+    grant_rate = 100;
+    grant_random = 0;
+    grant_to_rule = 1;
+    dry = 0;
+    for (int k = 0; k < 64; k++)
+      previous[k] = -100;
+    next_served = served_log.size();
+    for (int step = 0; step < 3000; step++) begin
+      if (ing_queue.size() == 0 && below(3) == 0) begin
+        d = below(6);
+        send(4 * d + below(4), 1 + below(deep_count + 4));
+      end
+      @(checked);
+      for (; next_served < served_log.size(); next_served++) begin
+        d = served_log[next_served].dest;
+        if (model.visible_cells(d) == 0 && served_log[next_served].cycle - previous[d] <= lane_lag + UPDATE_LATENCY)
+          dry++;
+        previous[d] = served_log[next_served].cycle;
+      end
+    end
+    grant_to_rule = 0;
+    drain();
+    check_idle();
+    $display("FIGURE queues_emptied_with_grants_in_flight %0d", dry);
+    $display("FIGURE grants_checked %0d", grants_checked);
+    expect_that(dry >= 50, $sformatf("only %0d queues ran dry with grants in flight", dry));
+    expect_that(!model.error[ERROR_EMPTY_GRANT], "a grant within the rule found no cell");
+    read_check(ADDR_ERROR, 0);
   endtask
 
   // a flow's next cell at every offset around the grant of its last cell
@@ -1878,6 +1993,11 @@ module voq_slice_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("bist_index=%d", bist_index));
     trace = $test$plusargs("trace");
+    if ($test$plusargs("short_loop")) begin
+      lane_lag = SHORT_LANE_LAG;
+      deep_count = SHORT_DEEP_COUNT;
+      grant_window = SHORT_GRANT_WINDOW;
+    end
     random_state ^= 64'(seed) * 64'h2545_F491_4F6C_DD1D;
     if (test_name == "wrap" || test_name == "bist" || test_name == "bist_fault")
       max_cycles = 100000;
@@ -1891,6 +2011,7 @@ module voq_slice_tb;
     case (test_name)
       "workload": run_workload();
       "back_to_back": run_back_to_back();
+      "in_flight": run_in_flight();
       "last_cell": run_last_cell();
       "banks": run_banks();
       "wrap": run_wrap();

@@ -1,5 +1,6 @@
 module voq_ram64x256 (
   input  logic         clk,
+  input  logic         rst_n,
   input  logic         test_mode,
   input  logic         rd_en,
   input  logic         wr_en,
@@ -70,9 +71,10 @@ module voq_ram64x256 (
 
   assign bist_fail = bist_check & bist_read_q & (rdata != pattern(bist_rpat, bist_row_odd));
 
-  // the single port takes a read or a write on one edge, never both
+  // The single port takes a read or a write on one edge, never both. The
+  // check waits for reset, since the slice's flops start from any state.
   always @(posedge clk) begin
-    assert (!(macro_read === 1'b1 && macro_write === 1'b1))
+    assert (rst_n !== 1'b1 || !(macro_read === 1'b1 && macro_write === 1'b1))
       else $error("%m: read and write requested on one edge");
   end
 

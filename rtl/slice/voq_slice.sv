@@ -628,6 +628,7 @@ module voq_slice #(
     for (genvar j = 0; j < 2; j++) begin : g_half
       voq_ram64x256 u_data (
         .clk        (clk),
+        .rst_n      (rst_n),
         .test_mode  (test_mode),
         .rd_en      (read),
         .wr_en      (data_wr_en[k]),

@@ -68,7 +68,7 @@ module voq_slice_requests #(
 
   // lane 1 flags from the count before the grant, to keep the decrement off this path
   assign grant_any = same ? (grant_count != 9'd0) : (grant_count > 9'd1);
-  assign grant_deep = same ? (grant_count > 9'd3) : (grant_count > 9'd4);
+  assign grant_deep = same ? (grant_count > 9'd5) : (grant_count > 9'd6);
 
   for (genvar d = 0; d < DESTINATIONS; d++) begin : g_row
     logic       report_hit;
@@ -111,7 +111,7 @@ module voq_slice_requests #(
       req_dest <= {(grant_valid & grant_served) ? grant_dest : 6'd0, report_valid ? report_dest : 6'd0};
       req_any[0] <= report_valid & (report_next != 9'd0);
       req_any[1] <= grant_valid & grant_any;
-      req_deep[0] <= report_valid & (report_next >= 9'd4);
+      req_deep[0] <= report_valid & (report_next >= 9'd6);
       req_deep[1] <= grant_valid & grant_deep;
     end
   end
