@@ -48,7 +48,6 @@
     "plusargs": [
       "+test=workload",
       "+test=back_to_back",
-      "+test=in_flight",
       "+test=last_cell",
       "+test=banks",
       "+test=wrap",

@@ -2012,7 +2012,12 @@ module voq_slice_tb;
       "workload": run_workload();
       "back_to_back": run_back_to_back();
       "in_flight": run_in_flight();
-      "last_cell": run_last_cell();
+      // runs are limited to twelve, so the queues that run dry with grants
+      // in flight follow the last-cell cases in one run
+      "last_cell": begin
+        run_last_cell();
+        run_in_flight();
+      end
       "banks": run_banks();
       "wrap": run_wrap();
       "registers": run_registers();
