@@ -174,12 +174,18 @@ if {$mode eq "shift"} {
   # wire short. It ends at the synchronizers, since what follows them is
   # timed from their clock.
   set_max_delay 500 -ignore_clock_latency -from $asynchronous -to $synchronizers
-  # The core reset port also clears the flops of the core's reset tree and
-  # the ingress gates, up to 1.3 mm away. The synchronizer holds the trunk's
-  # input low for two edges after the port rises, so a leaf's input is low
-  # until the third edge, and the clear has two nanoseconds to let go.
+  # The core reset port also clears the flops of the core's reset tree, the
+  # ingress gates, the centre stage of the sequencer's controls and the
+  # copies of the slices' resets and isolation, up to 1.3 mm away. The
+  # synchronizer holds the trunk's input low for two edges after the port
+  # rises, so a branch's input is low until the third edge and a leaf's until
+  # the fourth, and the clear has two nanoseconds to let go. The inputs of the
+  # control stage and the copies come from the sequencer, which the tree
+  # holds in reset longer still.
   set_max_delay 2000 -ignore_clock_latency -from [get_ports rst_core_n] \
-    -to [get_cells {u_reset_tree.trunk_n* u_reset_tree.leaf_rst_n* u_ingress*.gate*}]
+    -to [get_cells {u_reset_tree.trunk_n* u_reset_tree.*_branch_n* u_reset_tree.west_rst_n*
+      u_reset_tree.column_rst_n* u_reset_tree.east_rst_n* u_ingress*.gate* u_control_stage.q*
+      u_reset_copy.q* u_isolation*.u_inner_copy.q* u_isolation*.u_outer_copy.q*}]
   # The gate's clear also closes ing<i>_ready at once, so that no cell is
   # taken on the first edge of a core reset. The timer does not follow a
   # clear through a flop to its output, so that path has no bound of its own;

@@ -34,6 +34,7 @@
     "rtl/top/voq_top_sch_tx.sv",
     "rtl/top/voq_top_sequencer.sv",
     "rtl/top/voq_top_stage.sv",
+    "rtl/top/voq_top_copy.sv",
     "rtl/top/voq_top_ingress.sv",
     "rtl/top/voq_top.sv"
   ],
@@ -79,7 +80,10 @@
       "+test=refused",
       "+test=power_up",
       "+test=supply_loss",
-      "+test=test_mode"
+      "+test=test_mode",
+      "+test=back_to_back",
+      "+test=in_flight",
+      "+test=all_pairs"
     ]
   },
   "spec": "doc/interface.rst",

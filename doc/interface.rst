@@ -136,7 +136,7 @@ Ports
    * - ``req_deep``
      - out
      - 2
-     - Lane k: ``count[d] >= 4``
+     - Lane k: ``count[d] >= 6``
    * - ``cfg_valid``
      - in
      - 1
@@ -300,6 +300,7 @@ need a memory port and can wait:
   of the weight, finish and sent memories in cycle v + 1, where v is the ``cfg_valid``
   cycle. Since ``gnt_valid`` has no ready, the top must not send a grant to the slice in
   cycle v. A grant sent in that cycle is served, and the read data are then undefined.
+  Without such a grant these reads do not wait, and ``cfg_done`` comes in cycle v + 5.
 
 A read returns the state taken in one cycle. Every change caused by a transfer or grant
 sampled 8 or more cycles before ``cfg_valid`` is included, no change caused by one
@@ -588,7 +589,7 @@ second rising edge of ``clk_ctrl`` after ``rst_ctrl_n`` rises. In the core domai
 synchronizer drives a tree of reset flops, which ``rst_core_n`` also clears
 asynchronously, and every other flop takes its synchronous reset from a leaf of the
 tree. A core reset therefore takes effect on the first rising edge of ``clk_core`` at
-which ``rst_core_n`` is low, and the internal core reset ends on the fourth rising edge
+which ``rst_core_n`` is low, and the internal core reset ends on the fifth rising edge
 after ``rst_core_n`` rises. The top's registers and the AXI slave are in the control
 domain. Everything else, including the sequencer and the slices, is in the core
 domain.
@@ -603,31 +604,32 @@ shows ``ing<i>_ready`` = 0 and the slice sees no valid, so no cell is taken or s
 The gate of every slice is a flop that ``rst_core_n`` clears asynchronously, so
 ``ing<i>_ready`` falls with ``rst_core_n`` and no cell is taken on the first edge of a
 core reset. The gate stays closed until the matching echo of the reset marker arrives
-(`Scheduler link`_) and opens one cycle after the wait ends. When the echo is in a word
-sampled in cycle e, ``ing<i>_ready`` can be 1 from cycle e + 2 on.
+(`Scheduler link`_) and opens two cycles after the wait ends. When the echo is in a word
+sampled in cycle e, ``ing<i>_ready`` can be 1 from cycle e + 3 on.
 
 The gate of slices 4 to 7 is also closed from the start of a power-down until the end
-of the next power-up, and whenever they are isolated. It follows the sequencer one
-cycle late, closing and opening in the cycle after the sequencer's step. Egress of a
-slice that is isolated is 0.
+of the next power-up, and whenever they are isolated. It follows the sequencer two
+cycles late, closing and opening in the second cycle after the sequencer's step.
+Egress of a slice that is isolated is 0.
 
 Grant rule
 ----------
 
 The top keeps ``any`` and ``deep`` of every slice and destination from the request
-lanes. A lane update of cycle r is used for grants sent in cycle r + 2 or later, and a
-grant is sent in cycle c when ``gnt<i>`` reaches the slice port. The top sends a grant
+lanes. A grant is sent in cycle c when ``gnt<i>`` reaches the slice port, and a lane
+update of cycle r is used for grants sent in cycle r + 4 or later. The top sends a grant
 of destination d to slice i in cycle c only if all of these hold:
 
-* the latest ``any`` for (i, d) from lane updates of cycle c - 2 or earlier is 1;
-* that ``deep`` is 1, or no grant of d was sent to slice i in cycles c - 3 to c - 1;
+* the latest ``any`` for (i, d) from lane updates of cycle c - 4 or earlier is 1;
+* that ``deep`` is 1, or no grant of d was sent to slice i in cycles c - 5 to c - 1;
 * the credits of d are at least 1 after this cycle's other grants of d;
-* slice i is ready and not isolated, and no grant-side read is sent to it in cycle c.
+* ``sts_ready`` of slice i was 1 in cycle c - 4, slice i is not isolated, and no
+  grant-side read reaches it in cycle c.
 
 Each grant spends one credit. In a cycle, each slice gets at most one grant and each
 destination at most one grant. The rule keeps a grant from finding no cell: the update
-of cycle c - 2 includes every grant sent up to c - 4, so at most three grants are still
-to be reflected, and ``deep`` guarantees four cells. When several slices can take one
+of cycle c - 4 includes every grant sent up to c - 6, so at most five grants are still
+to be reflected, and ``deep`` guarantees six cells. When several slices can take one
 destination, or one slice several destinations, the choice among them is free within
 these rules. The top rotates priority by round robin in both, so no slice or
 destination that stays eligible is passed over for good. A testbench that drives a
@@ -706,7 +708,7 @@ Credits
 -------
 
 The credits of d are counted in 12 bits. A credit word sampled in cycle r can be spent
-by a grant sent in cycle r + 3 or later. Credits added in the same cycle as a grant of d
+by a grant sent in cycle r + 4 or later. Credits added in the same cycle as a grant of d
 are both applied. A sum above 4,095 saturates and sets ``ERROR`` bit 0. A core reset
 clears every credit. The credit error bits (``ERROR`` bits 0 and 4) reach the register
 through two stages, so they are set two cycles after the counters see the event.
@@ -732,14 +734,20 @@ which they are taken. ``axi_awprot`` and ``axi_arprot`` are ignored.
 
 A top register read is answered 3 ``clk_ctrl`` cycles after it is taken, and every
 top register access within 4. A slice access is answered within 40 ``clk_ctrl``
-cycles. The top's register-bus stages lengthen a slice access by one ``clk_core``
-cycle, and a grant-side read by two. ``axi_bresp`` and ``axi_rresp`` are OKAY (2'b00)
+cycles, and the slowest one, whose ``cfg_done`` comes 70 cycles after its ``cfg_valid``
+at the slice, takes all 40. ``axi_bresp`` and ``axi_rresp`` are OKAY (2'b00)
 or SLVERR (2'b10). SLVERR changes nothing and returns read data 0. It is given for:
 
 * a write with ``axi_wstrb`` other than 4'hF;
 * an access to a slice that is in reset or isolated;
 * an access from slice word address 0x100 up while the slice's ``sts_ready`` is 0
   (initialization or BIST). Slice registers below 0x100 are accessed normally.
+
+For a slice access taken in ``clk_ctrl`` cycle k, the top judges the slice's
+``sts_ready`` as it was in the first ``clk_core`` cycle of ``clk_ctrl`` cycle k + 1. When
+``sts_ready`` is the same throughout cycles k and k + 1, that value decides. When it
+changes within them, the access gets either SLVERR or OKAY with the slice's own answer
+(`Register access`_).
 
 .. list-table:: Address map (byte addresses)
    :header-rows: 1
@@ -798,7 +806,7 @@ read 0.
      - ``SLICE_STATUS``
      - RO
      - bits 7:0 ``sts_ready``, bits 15:8 ``sts_empty``, bits 23:16 ``sts_error`` of
-       slices 0 to 7, as seen after the clamps, one cycle old
+       slices 0 to 7, as seen after the clamps, two cycles old
    * - 0x01C
      - ``SCH_STATUS``
      - RO
@@ -813,8 +821,9 @@ Power sequence
 
 The sequencer works in the core domain and drives the reset, clock gate, isolation and
 ingress gate of slices 4 to 7 as one group, and ``pwr_sw_en``. Each of these follows
-the sequencer's step by one cycle, through registered copies beside its loads, so the
-order of the steps holds at the pins. ``pwr_sw_good`` is used only through its
+the sequencer's step by two cycles, through a stage at the die's centre and registered
+copies beside its loads (``pwr_sw_en`` through two flops at the west end), so the order
+of the steps holds at the pins. ``pwr_sw_good`` is used only through its
 synchronizer. ``PWR_CTRL`` bit 0 is the target. The sequencer acts on
 it in the states ``OFF`` and ``ON``, and a change during a sequence is acted on when the
 sequence ends. The sequencer writes the bit itself when a sequence fails, so the
@@ -849,16 +858,17 @@ register always shows where it is heading.
      - Isolation and ingress gate released, normal operation
    * - 6
      - ``DRAIN``
-     - Ingress gate closed, grants continue, until empty, for at least three cycles
+     - Ingress gate closed, grants continue, until empty, for at least six cycles
    * - 7
      - ``STOP``
      - Isolate, stop the clock, assert reset, then drop ``pwr_sw_en``, one step a cycle
 
 Power-down (``ON`` with target off) closes the ingress gate and enters ``DRAIN``. The
-slices are drained when each of them shows ``sts_empty`` = 1 and the top has sent it no
-grant in that cycle or the one before. Since the gates close one cycle after the step,
-a transfer can still be taken early in ``DRAIN``, and ``DRAIN`` lasts at least three
-cycles. The top then clears their request bits and goes through ``STOP`` to ``OFF``. If they are not drained within ``DRAIN_TIMEOUT`` cycles of
+slices are drained when each of them shows ``sts_empty`` = 1 in a cycle x and the top
+sends it no grant in cycles x to x + 2. The gates close two cycles after the step, so a
+transfer can still be taken in the first two cycles of ``DRAIN``, and the sequencer sees
+``sts_empty`` three cycles late, so it makes this check from the sixth cycle of
+``DRAIN`` on. The top then clears their request bits and goes through ``STOP`` to ``OFF``. If they are not drained within ``DRAIN_TIMEOUT`` cycles of
 closing the gate, the sequencer reopens it, returns to ``ON``, writes 0 to the target
 and sets ``ERROR`` bit 2.
 
@@ -872,11 +882,12 @@ drops ``pwr_sw_en``, returns to ``OFF``, writes 1 to the target and sets ``ERROR
 reset, since the other outputs are still clamped.
 
 In ``RESET``, ``INIT``, ``ON``, ``DRAIN`` and the steps of ``STOP`` before
-``pwr_sw_en`` falls, a low synchronized power good isolates the slices in the second
+``pwr_sw_en`` falls, a low synchronized power good isolates the slices in the third
 cycle. Their reset is asserted, ``pwr_sw_en`` falls, their request bits are cleared,
 their ungranted credits are cancelled (`Credits`_), the target becomes 1, ``ERROR``
 bit 1 is set and the state becomes ``OFF``. Cells held by slices 4 to 7 are lost, and
-grants already sent to them give no egress.
+grants already sent to them give no egress. Grants still on their way to them when
+their clamps close are dropped there and have spent their credits.
 
 Isolation holds every output of slices 4 to 7 at 0 at the top. Their inputs from the
 top are driven to 0 while they are isolated. In test mode the sequencer's flops hold

@@ -10,24 +10,37 @@ with rumur, compiles the verifier with ``-O2 -mcx16`` and runs it on four
 threads, with the output in ``build/model/``. It fails on any error and is not
 part of CI.
 
+The message model with both a supply loss and a repeated marker does not finish
+within five minutes (more than 10 million states in 5.5 minutes), so
+``make model`` runs it twice. ``messages`` is the file
+as it stands, with resets and a repeated marker but no supply loss.
+``messages_supply`` is made from it with one supply loss and no repeated marker.
+
 .. table:: Results of ``make model``
 
-   =========== ============================ ========== =========
-   Model       Explored                     States     Time
-   =========== ============================ ========== =========
-   messages    complete                     3,253,338  76 s
-   pipeline    every behaviour to cycle 12  4,849,063  115 s
-   =========== ============================ ========== =========
+   ================ ============================ ========== =========
+   Model            Explored                     States     Time
+   ================ ============================ ========== =========
+   messages         complete                     1,209,190  35 s
+   messages_supply  complete                     3,967,894  116 s
+   pipeline         every behaviour to cycle 12  4,908,316  139 s
+   ================ ============================ ========== =========
 
-Both models report no error.
+All three report no error. The times were taken on a shared machine under heavy
+load. The bounded pipeline run is split between the threads, so its count of
+states varies by about 1% from run to run.
 
 Message model
 -------------
 
 The model has two slices (slice 1 on the switched supply), two destinations
 and two cells, each stored at one slice for one destination. One rule is a
-core clock cycle at the slice ports: in it each slice can take a cell and be
-granted one destination, and request updates move with their exact timing. The
+core clock cycle at the slice ports. In it each slice can take a cell and be
+granted one destination, and request updates move with their exact timing. A
+lane leaves the slice with the count after that cycle's changes and passes three
+stages before it reaches the request bits, which are those of the request stage,
+the raw lane register and the arbiter's decision two cycles ahead of the grant
+reaching the slice. The
 two scheduler links are untimed and deliver in order. Credit and arrival words
 for different destinations commute, so a link is held as counts between its
 markers. Further rules are the scheduler taking a word, the scheduler sending
@@ -44,10 +57,17 @@ of the switched supply and its return.
    cell reported on lane 0                       t + 2 (earliest allowed)
    grant sampled                                 g
    grant reflected on lane 1                     g + 2
+   lane update of cycle r used by grants         r + 4 and later
    grant allowed without deep                    no grant to that slice and
-                                                 destination in g - 3 to g - 1
-   deep                                          count of 4 or more
+                                                 destination in g - 5 to g - 1
+   deep                                          count of 6 or more
+   supply lost, last lane past the clamps        s
+   request bits of the switched slice cleared    s + 3, a landing lane wins
    ============================================= =============================
+
+The supply returns only after the clear and once no lane of the switched slice
+is in the stages, which the sequencer's power-up, at least 16 cycles of reset
+alone, always allows.
 
 A grant that finds no visible cell at its slice is an error, as are a grant
 without a credit and a request count below zero. Two invariants cover the
@@ -73,7 +93,9 @@ Pipeline model
 --------------
 
 The model has two destinations, two flows each, and four slots. The stages
-are those of the specification, with their cycles fixed by the lag rule:
+are those of the specification, with their cycles fixed by the lag rule. The
+request and grant stages in the channel lie outside the slice and change none
+of its port timing, so this model is the same for either loop length.
 
 .. table:: Stages of the pipeline model
 
@@ -173,6 +195,9 @@ over.
   word is still in the top's report pipeline, since that word is still sent.
 - Copy B's tail is checked against the served head on every grant. The
   received count and the tail must agree on the last cell.
+- The switched slices' request bits are cleared in the cycle after the last
+  lane that passed their clamps lands, and a lane landing in the cycle of the
+  clear wins over it, as for every other slice.
 
 Findings
 --------
@@ -185,22 +210,34 @@ Findings
 - A repeat of the marker before the echo returns makes the scheduler clear
   the demand reported after the first marker, so those cells never get
   credits. The scheduler's rule above fixes it.
-- The recent-grant window of three cycles has one cycle of margin. The model
-  passes with a window of two cycles and fails with one.
-- Deep at a count of 4 has one cell of margin. At most two grants are not yet
-  reflected when a grant is sampled, so a threshold of 3 is the least that
-  works. With three cells the model passes at 3, and with four cells it fails
-  at 2. Two cells never reach the threshold of 4, so deep is covered by these
-  runs alone.
+- The recent-grant window of cycles g - 5 to g - 1 has no margin. With a
+  window of four cycles a single cell is granted twice.
+- Deep at a count of 6 has no margin either. Five grants can be on their way
+  when a grant reaches the slice, and with deep at 5 the sixth grant finds no
+  cell. Two cells never reach either threshold, so deep is checked by hand with
+  six cells, one destination and neither reset nor supply loss. With deep at 6
+  that run reached 8,080,000 states without error before it was stopped after
+  4.5 minutes, so the passing case is not proven complete.
+- The clear of the switched slice's request bits must come at s + 3. At s + 2
+  the lane of cycle s lands after the clear and wins, so the request bit
+  outlives the supply loss, and after the next power-up the slice is granted a
+  cell that it no longer holds. That grant spends a credit that a cell at
+  another slice was owed.
+- An earlier version of this model used each lane update in the cycle after it
+  left the slice, one cycle sooner than the grant rule allowed even before the
+  request and grant stages, and so gave one cycle and one cell more margin for
+  the window and deep than there was.
 - The pipelines hold every property with the bypasses listed above and no
   other stall or bypass.
 
 Counterexamples
 ---------------
 
-Each seeded fault is set by the constant ``FAULT`` (or, for the window and
-threshold, by the constant itself) in a scratch copy of the model. Each run
-stops at the first error, and each trace becomes a testbench case.
+Each seeded fault is set by the constant ``FAULT`` (or, for the window, the
+clear and the threshold, by the constant itself) in a scratch copy of the
+model. Each run stops at the first error, and each trace becomes a testbench
+case. The traces below were found on one thread, which gives the shortest, and
+those of ``FAULT`` 1 to 4 are the same with either loop length.
 
 .. table:: Counterexamples of the message model
 
@@ -227,13 +264,35 @@ stops at the first error, and each trace becomes a testbench case.
                                     stale credit is discarded and uses the
                                     cancellation, so both new credits are
                                     counted for one cell (8 steps).
-   window of one cycle              One cell at slice 0 is granted in two       ``top_grant_window``
-                                    cycles two apart. The second grant finds
-                                    no cell (7 steps).
-   deep at 2, four cells            Two cells at slice 0 for destination 1      ``top_deep_threshold``
-                                    are granted in three successive cycles.
-                                    The third grant finds no cell (7 steps).
+   window of four cycles            Slice 0 takes a cell for destination 0 in   ``top_grant_window``
+                                    cycle 0 and slice 1 one in cycle 5, so two
+                                    credits are held. Slice 0 is granted
+                                    destination 0 in cycle 6 and again in
+                                    cycle 11, before lane 1 of the first grant
+                                    (cycle 8) is used in cycle 12. The second
+                                    grant finds no cell (13 steps).
+   deep at 5, six cells,            Slice 0 takes five cells for destination 0  ``top_deep_threshold``
+   one destination                  in cycles 0 to 4 and slice 1 one in
+                                    cycle 0. Slice 0 is granted destination 0
+                                    in cycle 9, and in cycles 10 to 14 on the
+                                    deep bit of its cycle 6 lane (five cells).
+                                    The sixth grant finds no cell (16 steps).
+   clear of the request bits at     Slice 1 takes a cell for destination 1 in   ``top_supply_loss_lane_in_flight``
+   s + 2 (``CLEAR_AFTER`` 2)        cycle 0, reported on lane 0 in cycle 2,
+                                    and loses its supply with that lane as the
+                                    last past the clamps (s = 2). Slice 0 takes
+                                    a cell for destination 1 in cycle 3, whose
+                                    credit is not cancelled. The lane lands
+                                    after the clear, and once the supply is
+                                    back (cycle 6 in the model) slice 1 is
+                                    granted destination 1 and finds no cell
+                                    (10 steps).
    ================================ =========================================== ===============================
+
+In the testbench the supply loss case must move the cell's arrival over the
+cycles s - 3 to s, since the testbench sets the cycle of the power good edge and
+not that of the isolation. A pass shows no grant to the slice after power-up,
+``ERROR`` bit 0 at 0 and the cell at slice 0 sent.
 
 .. table:: Counterexamples of the pipeline model
 
@@ -275,8 +334,15 @@ The message model leaves out the order of cells within a destination, which
 the pipeline model checks, and the egress latency. It moves one credit a word,
 holds the scheduler's behaviour to the rules above, and includes no loss of a
 word on either link, no reset of the scheduler itself, no orderly power-down of
-the switched slices and no register reads. Lane 0 reports at t + 2, the
-earliest time allowed, which gives the top the most recent counts.
+the switched slices and its drain check, and no register reads, so the
+withhold of grants for a grant-side read is not modelled. Lane 0 reports at
+t + 2, the earliest time allowed, which gives the top the most recent counts.
+Credits can be spent in the cycle after the top takes them rather than four
+cycles later, which allows more grants than the top makes. Grants on their way
+when the supply is lost are not modelled, since such a grant spends its credit
+and its cell is lost, which balances as the cancellation of that cell does.
+Neither run has a supply loss together with a repeated marker, and the run with
+six cells has neither.
 
 The pipeline model's full state space did not finish within six minutes
 (more than 11 million states), so ``make model`` explores every behaviour in

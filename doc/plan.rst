@@ -175,13 +175,15 @@ Top
    * - AXI4-Lite slave
      - Top registers on ``clk_ctrl``, one window per slice
    * - Configuration bridge
-     - One access at a time from ``clk_ctrl`` onto the slices' ``cfg_*`` buses
+     - One access at a time from ``clk_ctrl`` onto the slices' ``cfg_*`` buses,
+       through stages at the die's centre and at each column
    * - Credits
      - One 12-bit counter per destination, cancellation debts, overflow error, the
        ``CREDITS`` read register
    * - Grant distribution
-     - Request lanes registered as they arrive, request bits per slice and
-       destination, recent-grant windows, round robin
+     - Grant and request stages in the channel, request lanes registered as they
+       arrive, request bits per slice and destination, recent-grant windows, round
+       robin
    * - Scheduler link
      - ``sch_tx`` assembly with the reset marker, ``sch_rx`` parsing and echo match
    * - Power sequencer
@@ -196,6 +198,343 @@ registers, and 30,706 after placement with the repair buffers. The slice netlist
 first slice placement (``runs/slice_place_1.rst``) has 32,179 cells, of which 6,076 are
 registers and 203 clock gates. The later RTL placed in run slice_place_3
 (``runs/runs.csv``) synthesizes to 28,509.
+
+The stages below, the arbiter's longer window and the reset tree's branches add about
+810 flops to the top's 2,210 registers (estimate).
+
+.. list-table:: Flops added by the stages
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Item
+     - Flops
+   * - Grant and request stages, 8 x (7 + 19)
+     - 208
+   * - Column stages, 4 x (45 + 40)
+     - 340
+   * - Register bus and status stages at the centre, 51 + 8 + 40 + 24
+     - 123
+   * - Two more grant registers per slice in the arbiter, 2 x 8 x 7
+     - 112
+   * - Branches and further leaves of the reset tree
+     - 15
+   * - Control, stop and wait stages, second regulator enable flop, isolation flop
+     - 16
+   * - Total
+     - 814
+
+The first synthesis of the staged RTL (``make top-synth``) has 24,217 cells, of which
+3,307 are registers, where the RTL before the stages had 22,437 cells and 2,623
+registers. The units of the east end grew from 1,715 to 1,789 um2, mostly the arbiter's
+window compares. Scaled as the floorplan counts them, with scan flops and the cells
+that join the end, that is about 2,160 um2, 23.1 um of rows at 35%, so the east end
+rounds up to 24 um (estimate).
+
+Request-to-grant loop
+---------------------
+
+The arbiter and the request bits stand at the east end, and the grant and request pins
+of slices 0 and 4 are about 1.1 mm away along the channel. In the third top routing a
+lane of ``u_slice4`` left the slice 397 ps after its clock pin and took 1.1 ns of wire
+to the east end, and missed by 301 ps. Its grants missed by 209 ps
+(``runs/top_route_3.rst``). The grants and lanes of every slice therefore pass one
+register stage in the channel:
+
+* ``g_lane[i].u_grant_stage`` holds ``gnt_valid`` and ``gnt_dest`` between the
+  arbiter's output register and the slice;
+* ``g_lane[i].u_request_stage`` holds ``req_valid``, ``req_dest``, ``req_any``,
+  ``req_deep`` and ``sts_ready`` between the slice and the raw lane registers of
+  ``u_requests``.
+
+The near slices get both stages as well, so the loop has one length for every slice and
+the arbiter keeps one rule. For slices 4 to 7 the grant stage lies ahead of the
+isolation unit and the request stage behind its clamps, so the clamps stay beside the
+slice.
+
+.. list-table:: Loop from a lane update at the slice port in cycle r
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Cycle
+     - Step
+   * - r
+     - Lane update at the slice's ``req_*`` port
+   * - r + 1
+     - In the request stage
+   * - r + 2
+     - In the raw lane register of ``u_requests``. The next value of the request bits
+       reaches the arbiter, which decides.
+   * - r + 3
+     - Grant in the arbiter's output register, and its copy in ``issued_*``
+   * - r + 4
+     - Grant in the grant stage, at the slice's ``gnt_*`` port
+   * - r + 6
+     - Lane 1 update of that grant at the slice port
+
+A lane update of cycle r is therefore used by grants that reach the slice in cycle
+r + 4 or later, two cycles later than without the stages. A grant that reaches the slice
+in cycle c was decided in c - 2 on the updates of cycle c - 4 and earlier. Lane 1
+reports a grant two cycles after the slice samples it, so the update of cycle c - 4
+reflects every grant up to c - 6 and misses those of c - 5 to c - 1, five at most. A
+destination whose last update showed six cells or more still holds a cell for the grant
+of cycle c. So ``req_deep`` is ``count[d] >= 6`` on both lanes, and a destination that
+is not deep is granted only if the slice had no grant of it in cycles c - 5 to c - 1.
+The stages raise these figures from four cells and cycles c - 3 to c - 1. The arbiter
+keeps the destinations of each slice's last five grants, ``issued_*`` and four older
+registers, which in the decision cycle c - 2 hold the grants that reach the slice in
+c - 5 to c - 1. The window is applied before each slice's round-robin pick, so that a
+slice never picks, and steps past, a destination that the window holds back, and the
+compare is kept off the way from the pick to the grant. The slice takes lane 1's flag from the count before the grant, to keep
+the decrement off the path, so the flag is ``count > 6``, or ``count > 5`` when a
+report of the same destination falls in the same cycle.
+
+A deep destination can be granted in every cycle. One that is not deep can be granted
+once in six cycles, so a slice whose destinations all hold fewer than six cells takes a
+grant in every cycle only when six of them are eligible, where four were enough before.
+In the workload each slice sends to four destinations in turn and the scheduler returns
+each credit 48 cycles after the arrival, so about 12 cells of each destination wait for
+credits and every destination stays deep. The credits set the rate, not the window,
+and both throughput goals of the top are expected to stay at 8.000 cells per cycle. The
+workload run on the changed RTL checks them.
+
+A credit word sampled in cycle r reaches the counters' level flags in r + 2, and its
+first grant reaches the slice in r + 4, a cycle later than before. The slice still
+sends the cell of a grant sampled in cycle g in cycle g + 6. The specification's 8
+cycles from grant to first egress are counted at the slice's grant port. Counted from
+the arbiter's output register the cell leaves after 7 cycles, which meets them too.
+
+Each stage is placed in the channel at the midpoint of the route that it splits. For a
+grant stage this is the route from the west edge of the east end to the slice's grant
+pins, and for a request stage the route from the slice's request pins to the east end.
+For slices 0 and 4 each half is about 0.55 mm, about 0.55 ns at the rate of the routed
+top. The slice meets its output budget of 900 ps, so its lane leaves within 181 ps of
+the mean clock arrival at its registers, and with 0.55 ns of wire it reaches the stage
+at about 730 ps of the 1,081 ps left after the setup uncertainty. The 397 ps of the
+third routing count from the slice's clock pin and include the slice's own clock
+insertion, which the top's tree balances (`Timing budgets`_). Every other half starts
+at a top flop. The stages
+of slices 3 and 7 stand close to the east end. The placement script finds the stage
+flops by name and moves each to its midpoint before detailed placement, as it moves the
+copies beside their loads.
+
+When ``isolate`` rises at the sequencer in cycle s, it passes ``u_control_stage`` at the
+die's centre in s + 1, and the inner clamps of slices 4 to 7 act from s + 2. The
+arbiter's copy of isolation (``stopped``) takes ``grant_stop`` through ``u_stop_stage``
+at the centre and also acts from s + 2. The last grants decided, in s and s + 1, reach
+the slices in s + 2 and s + 3 and are stopped at the clamps. Such a grant has spent its
+credit and counts as granted in the cancellation, as every grant to a slice that loses
+its supply does. A planned power-down has none, since the drain leaves no cell to grant.
+The cancellation passes ``u_stop_stage`` with ``grant_stop``, so it still takes every
+grant that ``stopped`` lets through.
+
+The last lanes to pass the clamps, those of cycle s + 1, are in the request stage in
+s + 2 and in the raw lane register of ``u_requests`` in s + 3. A lane in the cycle of the
+clear wins over it, so the request bits of slices 4 to 7 are cleared in s + 4, which
+takes one more flop in ``u_requests``' copy of isolation. An earlier clear
+would leave request bits that outlast the power-down and grant the slice, after its
+next power-up, cells that it no longer holds.
+
+``grant_recent`` is the OR of the arbiter's three newest grant registers of slices 4 to
+7. These hold the grants that reach the slices in the next cycle, in this cycle (the
+grant stage) and in the cycle before. Through ``u_east_stage`` the drain check of cycle
+y sees the grants that reach the slices in y - 3 to y - 1, and ``sts_empty`` of cycle
+y - 3, which the check reads through the status stages below, counts those up to y - 4.
+Together they cover every grant decided up to y - 3. A later grant would need a cell,
+which an empty slice behind a closed ingress gate does not have, so the grant rule makes
+none. The ingress gates follow ``ingress_open`` through ``u_control_stage``, so a cell
+can still be taken in the first two cycles of ``DRAIN`` and is counted by ``sts_empty``
+from the next cycle. The sequencer therefore makes the check from the sixth cycle of
+``DRAIN`` on (a count of 5).
+
+Register bus and status
+-----------------------
+
+The bridge, the top registers and the sequencer stand at the west end, and the register
+pins of slices 3 and 7 are about 1.1 mm away. Slice 7's read data missed by 94 ps into
+``u_answer_stage`` in flat timing (``runs/flat_timing_1.rst``), and its status takes
+the same way. The register bus therefore passes two stages on its way out, and the
+answers and the status two on their way back, one at the die's centre and one per
+column. Column c holds slices c and c + 4.
+
+.. list-table:: Register bus and status stages
+   :header-rows: 1
+   :widths: 28 44 28
+
+   * - Instance
+     - Content
+     - Place
+   * - ``u_config_stage``
+     - ``cfg_valid`` of every slice, ``cfg_write``, ``cfg_addr``, ``cfg_wdata`` (51)
+     - Channel, die's centre
+   * - ``g_column[c].u_config_copy``
+     - ``cfg_valid`` of slices c and c + 4, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``
+       (45)
+     - Channel, over column c's register pins
+   * - ``u_withhold_stage``
+     - Withhold of every slice (8)
+     - Channel, die's centre
+   * - ``g_column[c].u_answer_column``
+     - ``cfg_done`` of slices c and c + 4, the OR of their ``cfg_rdata``, their
+       ``sts_ready``, ``sts_empty`` and ``sts_error`` (40)
+     - Channel, over column c's register pins
+   * - ``u_answer_stage``
+     - ``cfg_done`` of every slice, the OR of the four columns' read data (40)
+     - Channel, die's centre
+   * - ``u_status_stage``
+     - ``sts_*`` of every slice (24)
+     - Channel, die's centre
+
+The sequencer, the scheduler link and the arbiter exchange a few controls across the
+die, and these pass a stage at the die's centre as well.
+
+.. list-table:: Control stages
+   :header-rows: 1
+   :widths: 28 44 28
+
+   * - Instance
+     - Content
+     - Place
+   * - ``u_control_stage``
+     - The sequencer's isolation (as pass), slice resets, clock enable of slices 4 to 7
+       and ``ingress_open``, for the copies beside the slices and the ingress gates (11)
+     - Channel, die's centre
+   * - ``u_stop_stage``
+     - ``grant_stop`` and ``cancel`` for the arbiter, ``u_requests`` and the credits (2)
+     - Channel, die's centre
+   * - ``u_wait_stage``
+     - The echo wait of ``u_sch_rx`` for the ingress gates (1)
+     - Channel, die's centre
+   * - ``u_enable_copy``
+     - ``pwr_sw_en``, two flops
+     - West end
+
+The copies of the slices' resets and isolation, the ingress gates and ``pwr_sw_en`` all
+follow the sequencer by two cycles, so the steps of a sequence keep their order at the
+pins. ``u_control_stage``, like the copies, holds in test mode and is cleared by the
+core reset port, so that no copy samples a release from it while the port lets go.
+
+Placed at the west end, ``u_answer_stage`` and ``u_status_stage`` would be 1.1 mm from
+the column stages of column 3, more than the routed top crosses in a cycle, so they
+stand at the centre. Every hop of these paths is then at most about 0.65 mm and, apart
+from the slices' own outputs into the column stages, starts at a top flop. The placement
+script moves these stages and the tree's branches and leaves below to their places by
+name, as it does the grant and request stages.
+
+A column stage keeps its two ``cfg_done`` bits apart, because the bridge matches
+``cfg_done`` against the slice that it addressed. It ORs the two slices' read data, since
+a slice drives ``cfg_rdata`` to 0 outside its ``cfg_done`` cycle. The stages load in
+every cycle and, apart from ``u_control_stage``, have no reset, so the read data of a
+column stage hold any value until its first load. Each column therefore ANDs its read
+data with the OR of its own two ``cfg_done`` bits before the OR at the centre, and a
+column that is not answering adds 0 to every other column's read, in a four-state
+netlist simulation as well. The bridge takes the data of ``u_answer_stage`` only with a
+``cfg_done`` of its slice. The arbiter, the slices and the bridge hold their outputs at
+0 or at their last value while idle, so the stages clock without toggling. A core reset
+clears the arbiter, the bridge and the request bits and holds the slices in reset for
+longer than the stages take to empty.
+
+.. list-table:: Register access, from the cycle a in which the bridge takes a request
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Step
+     - Access
+     - Grant-side read
+   * - Withhold leaves the bridge
+     -
+     - a + 1
+   * - Withhold in ``u_withhold_stage``
+     -
+     - a + 2
+   * - The arbiter's ``open`` flop is low for the slice
+     -
+     - a + 3
+   * - ``cfg_valid`` leaves the bridge
+     - a + 2
+     - a + 3
+   * - ``cfg_valid`` in ``u_config_stage``
+     - a + 3
+     - a + 4
+   * - ``cfg_valid`` at the slice (v)
+     - a + 4
+     - a + 5
+
+A grant decided in cycle a + 3 would reach the slice in a + 5, so the read's
+``cfg_valid`` meets no grant. The withhold passes four flops to the slice's grant port
+(its stage, ``open``, the arbiter's output register and the grant stage) and
+``cfg_valid`` two, and the bridge raises the withhold two cycles ahead of ``cfg_valid``
+as before, so the bridge is unchanged.
+
+A ``cfg_done`` of cycle k is in the column stage in k + 1 and in ``u_answer_stage`` in
+k + 2, where the bridge samples it, a cycle later than with the one stage. The bridge
+answers the AXI slave from k + 3. The slave raises its request one ``clk_ctrl`` cycle
+after it takes a transaction, and with that request at ``clk_core`` edge 0, ``cfg_valid``
+is at the slice in the cycle that starts at edge 4. The slice's worst ``cfg_done``, 70
+cycles later, starts at edge 74, and the bridge's answer at edge 77. The slave samples it
+at edge 78, 39 ``clk_ctrl`` cycles after the request, so the slowest access is answered
+40 ``clk_ctrl`` cycles after it was taken, at the interface's bound (39 before). A
+grant-side read takes a cycle more in the bridge, and the slice gives its ``cfg_done`` 5
+cycles after ``cfg_valid`` (interface document, Register access), so it ends well
+within the bound. The slice's bound of 70 cycles is its own and does not change.
+
+The bridge has no time-out. It waits for its slice's ``cfg_done``, or answers with an
+error when the slice goes into reset or isolation. A ``cfg_done`` still in the stages
+then reaches the bridge at most three cycles later, in ``ANSWER`` or ``IDLE``, where it
+is ignored. The next access cannot be waiting by then, since the slave has to answer
+and take another transaction first, which takes several ``clk_ctrl`` cycles.
+
+The arbiter takes ``sts_ready`` through the request stage, so a grant that reaches a
+slice in cycle c follows its ``sts_ready`` of cycle c - 4. This does not let a grant in
+before ``sts_ready``. A slice has no request bits until its first lane update, which
+comes after ``sts_ready``, and the grant rule needs a request bit. When ``sts_ready``
+falls at the start of BIST in cycle b, grants decided on the older value can reach the
+slice up to b + 3, but BIST starts only on an empty slice, whose request bits are
+clear. The west end sees the status two cycles old (one before), so ``SLICE_STATUS``
+shows it two cycles old, the bridge judges ``sts_ready`` two cycles old for accesses
+from 0x100 up, and ``INIT`` ends a cycle later.
+
+Core reset tree
+---------------
+
+The core reset synchronizer at the west end drives the trunk, a flop beside it, and the
+trunk drives six branches, each of which drives the leaves of one part of the die.
+``rst_core_n`` clears every flop of the tree at once, so a core reset still acts on the
+first edge. Every leaf is two flops behind the trunk, so every leaf lets go on the same
+edge, the fifth after ``rst_core_n`` rises (the fourth without the branches). No hop of the
+tree is longer than about 0.65 mm.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 26 44
+
+   * - Branch
+     - Place
+     - Leaves and their loads
+   * - ``u_reset_tree.west_branch_n``
+     - West end, beside the trunk
+     - ``west_rst_n``: bridge, sequencer, regulator enable copy, and the core-side
+       flops of ``u_registers`` that collect the error events
+   * - ``u_reset_tree.column_branch_n[c]``, c = 0 to 3
+     - Channel, midway between the trunk and column c's leaf
+     - ``column_rst_n[c]``, in the channel at column c: ingress gates of slices c and
+       c + 4, egress gate of slice c
+   * - ``u_reset_tree.east_branch_n``
+     - Channel, die's centre
+     - ``east_rst_n[3:0]`` at the east end: credits, request bits, arbiter, scheduler
+       link
+
+The column leaves replace the one leaf of the ingress gates, which reached all eight
+slices. The copies of the sequencer's controls beside the slices and ``u_control_stage``
+are cleared by the reset port itself and take no leaf. The top registers are in the
+control domain, and a core reset alone leaves them as they are. The branch flops, like the trunk and the leaves,
+have an asynchronous clear, for which the kit has no scan flop, so they are on no chain.
+
+The internal core reset ends one cycle later than before, and the statements that
+count from it do not change: the reset marker leaves within four cycles of its end, the
+ingress gates open after the echo, and power good counts as low from the second edge
+after it. Slices 0 to 3 leave reset on the eighth edge after ``rst_core_n`` rises,
+within the interface's 20 cycles. An AXI access to a slice gets SLVERR until the bridge
+is out of reset, now a cycle longer.
 
 Clocks and modes
 ================
@@ -243,11 +582,81 @@ other flop has a synchronous reset.
      - ``test_mode`` and ``scan_en`` 1, ``clk_core`` at 10 ns, clock gates open, the
        sequencer's flops held at "on, not isolated" by case analysis
 
-The clock root sits at the west end of the top. The tree is balanced to the eight slice
-clock pins, with each slice's own insertion taken from its timing view. The divider's
-gate stands beside the root, and ``clk_ctrl`` clocks only the AXI slave and the top
-registers at the west end. Slices 4 to 7 get their clock through an always-on clock gate
-each, placed in the channel and opened by the sequencer.
+Clock tree
+----------
+
+The clock enters at the west edge beside the channel. A trunk of BUFx24 cells runs
+east along the channel on M6 and M7 to the middle of the four slice columns, and
+from there in an H to one tap over the clock pins of each column, so every slice
+pin has the same depth and the same wire. No trunk stage is longer than 175 um. The
+trunk's cells and nets are placed by script, found from the slices' pins and the
+ends' units, marked as clock nets so that the routing stage keeps their layers, and
+kept through every repair. The tree builder then builds only the leaf nets below
+the taps, and every net behind a clock gate on them.
+
+A column tap drives the two slices of its column, the taps of the column's own
+registers in the channel and strips, and in the outer columns the taps of the end
+units. Registers and clock gates get separate taps, because the builder does not
+balance a gated branch against the registers beside it. A switched slice takes its
+clock through its clock gate, which is placed beside the slice pin and sized to
+ICGx4, since ICGx1 takes about 100 ps into the slice pin at SS. An always-on slice
+takes a BUFx4f of about the same delay, so both rows of a column reach their pins
+together.
+
+Each trunk stage is a BUFx24 and at most 175 um of wire. With the platform's M6
+values (11.9 ohm/um, 0.176 fF/um) such a stage has 2.1 kohm and 31 fF, about 25 ps of
+wire delay and 45 to 60 ps in the buffer at SS. The feed to the middle of the columns
+is 652.5 um in four stages, each arm of the H 323 um in two, and each branch 161.5 um
+in one, so a column tap is eight stages and 1,137 um from the pin.
+
+The slice's own tree puts its registers 262 ps after its clock pin at SS on average
+(the timing view gives 215 to 263 ps), which is deeper than any leaf tree of the top.
+Each leaf tap therefore gets BUFx4f delay cells ahead of it, added one at a time
+until the mean arrival of its registers is within half a cell of the slice pins'
+mean plus 262 ps. Arrivals for this are taken at SS without derates.
+
+.. list-table:: Clock limits, over the register clock pins of both levels
+   :header-rows: 1
+   :widths: 40 14 46
+
+   * - Quantity
+     - Limit
+     - Reason
+   * - Top's mean arrival less the slices' mean, SS and FF
+     - 30 ps
+     - The clk_core setup uncertainty. Port budgets of the top count from the mean
+       of its own registers and those of the slice from the mean of its registers,
+       so the offset is lost on every inner-edge path in flat timing.
+   * - Spread of all arrivals, SS and FF
+     - 100 ps
+     - Every register then stands within 50 ps of the mean, which leaves at least
+       131 ps of the 181 ps that the inner-edge budgets give inside the slice.
+
+``make top-clock-arrivals`` measures both on the top's netlist after the tree, with
+its estimated wires and the routed slice's netlist and parasitics in every
+instance, at SS and FF without derates (``scripts/clock_arrivals.tcl``). Its bad
+case (``make top-clock-arrivals-bad``) adds a delay cell ahead of the tap of
+column 2 in a copy of the netlist and must fail on the spread.
+
+.. list-table:: Clock arrivals at the clock tree stage (``runs/top_cts_1.rst``)
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Corner
+     - Top's registers
+     - Slices' registers
+     - Spread, offset
+   * - SS
+     - 851 to 891 ps
+     - 836 to 889 ps
+     - 54.7 ps, +4.5 ps
+   * - FF
+     - 515 to 548 ps
+     - 503 to 534 ps
+     - 45.6 ps, +9.5 ps
+
+``clk_ctrl`` comes from the divider's gate at the west end and clocks only the AXI
+slave and the top registers there.
 
 Floorplan
 =========
@@ -366,10 +775,12 @@ outline, as routed in ``runs/top_route_3.rst``.
        synthesized area, scan flops included, at 35%, and is at least 11 um. Cells that
        synthesis names after the top join the end whose units they alone reach. East:
        2,070 / 0.35 / 266.76 = 22.2 um of rows, rounded up to 23 um, plus the keep-out,
-       29.032 um. West: 11.0 um (257 um2 of units).
+       29.032 um. West: 11.0 um (257 um2 of units). With the stages the east units
+       grow to about 2,160 um2, 23.1 um of rows, and the end to 24 um plus the
+       keep-out, 30.032 um (estimate).
    * - Width
      - 11.0 + 4 x 311.472 + 3 x 11.664 + 29.032 = 1,320.928 um, plus two margins of
-       1.08 um
+       1.08 um. With the stages 1,321.928 um (estimate).
    * - Height
      - 8.10 + 2 x 118.8 + 11.88 + 9.18 = 266.76 um, plus two margins of 1.08 um
    * - Utilization
@@ -393,67 +804,101 @@ Channel
 The channel runs east to west, so its wiring uses the horizontal layers. Its 11.88 um
 hold 247 tracks of M4 (0.048 um) and 185 of M6 (0.064 um), 432 in all. M2 is left to the
 channel's own cells. Grant and request wiring starts at the east end, configuration,
-status, reset and scan at the west end. Per slice, 25 grant and request wires come from
-the east and 80 configuration and status wires from the west.
+status, reset and scan at the west end. Per slice, 26 grant, request and ready wires
+come from the east and 80 configuration and status wires from the west.
 
-With a separate configuration bus per slice, the cut at the west end carries
+With a separate configuration bus per slice, the cut at the west end would carry
 8 x 80 + 36 = 676 wires, 156% of the tracks. The top therefore drives one set of address,
 write data and write flag (43 nets) to all eight slices, since the bridge has one access
-outstanding, and merges the read data by a chain of OR gates along the channel in slice
-order, which is possible because a slice drives ``cfg_rdata`` to 0 outside its
-``cfg_done`` cycle. A slice then keeps only ``cfg_valid``, ``cfg_done`` and three status
-wires of its own.
+outstanding, and merges the read data by OR gates, which is possible because a slice
+drives ``cfg_rdata`` to 0 outside its ``cfg_done`` cycle. The set runs from the bridge
+to ``u_config_stage`` at the die's centre and from there to the four column copies, so
+the west half of the channel carries it twice. The read data of column 0 are ORed into
+those of column 1, and those of column 3 into those of column 2, on their way to
+``u_answer_stage`` at the centre, which sends one set on to the bridge. A slice keeps
+only ``cfg_valid``, ``cfg_done`` and three status wires of its own.
 
 .. list-table:: Channel cuts (wires)
    :header-rows: 1
-   :widths: 28 12 12 12 12 12 12
+   :widths: 20 12 12 12 14 10 8 12
 
    * - Cut
-     - Grant, request
-     - Own config, status
-     - Shared config, read chain
+     - Grant, request, ready
+     - Register bus out
+     - Answers, status
+     - Controls, credit read
      - Reset, test
      - Scan
      - Total
    * - West end
      - 0
+     - 59
+     - 64
      - 40
-     - 75
-     - 4
+     - 8
      - 32
-     - 151
+     - 203
    * - Column 0 / 1
-     - 50
-     - 30
-     - 75
-     - 4
+     - 52
+     - 104
+     - 104
+     - 46
+     - 7
      - 32
-     - 191
-   * - Column 1 / 2
-     - 100
-     - 20
-     - 75
-     - 4
+     - 345
+   * - Centre, west side
+     - 104
+     - 106
+     - 112
+     - 48
+     - 6
      - 32
-     - 231
+     - 408
+   * - Centre, east side
+     - 104
+     - 55
+     - 48
+     - 38
+     - 6
+     - 32
+     - 283
    * - Column 2 / 3
-     - 150
-     - 10
-     - 75
+     - 156
+     - 53
+     - 40
+     - 36
+     - 5
+     - 32
+     - 322
+   * - East end
+     - 208
+     - 8
+     - 0
+     - 30
      - 4
      - 32
-     - 271
-   * - East end
-     - 200
-     - 0
-     - 0
-     - 0
-     - 32
-     - 232
+     - 282
 
-The worst cut uses 271 of 432 tracks (63%). The scan column counts eight chains of each
-row passing through and eight returning to the west pins. The clock nets and the inner-
-edge clamps of slices 4 to 7 are in the channel as well.
+The register bus out counts the shared set, the ``cfg_valid`` bits and the withhold, and
+the answers count the read data, ``cfg_done`` and status of the column and centre
+stages. The controls are the sequencer's 11 to ``u_control_stage`` and from there the
+shared isolation, clock enable and ingress controls and two resets per column, the
+stop stage's two, the echo wait, the seven bits of ``u_east_stage``, the ``CREDITS``
+read (a 6-bit index to the east end and 12 data bits back), ``ctrl_phase`` and the
+marker number's reset. The reset and test wires are ``rst_core_n``, ``test_mode``,
+``scan_en`` and the reset tree's trunk-to-branch and branch-to-leaf wires. The scan
+column counts eight chains of each row passing through and eight returning to the west
+pins. The arrivals run in the strips beside the ports, and the clock nets and the
+inner-edge clamps of slices 4 to 7 are in the channel as well.
+
+The worst cut lies just west of the centre stages, where the register bus, the answers
+and the status of columns 0 and 1 pass twice, once to the centre and once back. It
+uses 408 of 432 tracks (94%), where the count before the stages gave 271 (63%). This
+is more than the channel is likely to route. Column 1's register pins are within about
+0.5 mm of the west end, so columns 0 and 1 can take their register bus and answers
+through stages at the west end instead of the centre with the same latency. The worst
+cut would then be about 325 (75%), between columns 0 and 1 (estimate). The RTL still
+routes all four columns through the centre, and the next top routing checks the cut.
 
 Timing budgets
 ==============
@@ -461,7 +906,9 @@ Timing budgets
 The top's port budgets are the specification's. On the outer edge a slice's budgets are
 the top's plus the top's port buffer, gate or clamp and strip wire. On the inner edge
 the cycle is split between the slice and the top's long wires. Every budget is given
-against the mean clock arrival at the slice's clock pin. Every minimum delay is 0, except
+against the mean clock arrival at the slice's registers. The top's clock tree balances
+the slices' registers with its own, taking each slice's insertion from its timing view,
+so a delay measured from the slice's clock pin includes that insertion as well. Every minimum delay is 0, except
 on the inner-edge inputs (``gnt_*``, ``cfg_*``), which have 80 ps. The top drives each of
 them from a register and closes hold at the slice pin against the slice's timing view, so
 the slice does not pad them. With a minimum of 0, hold buffers on the register-bus inputs
@@ -488,12 +935,12 @@ took 80 ps of the 181 ps that these paths have inside the slice, and setup misse
      - Top output 500 ps plus 60 ps of clamp, buffer and strip wire (estimate)
    * - ``gnt_*``, ``cfg_*`` in
      - 900 ps
-     - Register at the slice boundary, top register at the east or west end and up to
-       1.2 mm of wire along the channel
+     - Register at the slice boundary, and the top's grant stage or column copy at most
+       about 0.6 mm away in the channel
    * - ``req_*``, ``cfg_done``, ``cfg_rdata``, ``sts_*`` out
      - 900 ps
-     - Flop at the slice boundary, the same wire back to the end registers, with the
-       clamps and the read chain
+     - Flop at the slice boundary, the clamps and at most about 0.6 mm of wire to the
+       top's request stage or column stage
    * - ``rst_core_n`` in
      - 600 ps
      - From the sequencer's reset register, synchronous to ``clk_core``
@@ -525,9 +972,18 @@ request lanes of slices 0, 1, 4 and 5 still missed by up to 241 ps
 of clock gates that the tree clocks early. The top therefore registers every lane as it
 arrives at the east end, updates the request bits from the registered lane, and gives
 the arbiter their next value, so the arbiter sees each update in the same cycle as
-before. The request-to-grant round trip, the deep threshold of four cells and the
-recent-grant window of cycles c - 3 to c - 1 are unchanged. Flat timing across both
-levels checks the sum.
+before. With that, the far slices' lanes and grants, slice 7's answers and the reset
+leaf of the isolation copies still missed by up to 301 ps in the third routing
+(``runs/top_route_3.rst``, ``runs/flat_timing_1.rst``), because the routed top takes
+about 1.1 ns for 1.15 mm of channel. The lanes, grants, register bus, answers, status,
+reset tree, the sequencer's controls, its isolation and cancellation for the east end
+and the echo wait for the ingress gates therefore take a stage near the middle of their
+route, so that no single-cycle path runs more than about 0.65 mm. The ``CREDITS`` read
+crosses the die in a multicycle path of one ``clk_ctrl`` period (`Clocks and modes`_). The inner-edge budgets of the
+slice stay at 900 ps, which leaves the top's shorter hops their slack. The stages
+lengthen the request-to-grant loop by two cycles, and the deep threshold becomes six
+cells and the recent-grant window cycles c - 5 to c - 1 (`Request-to-grant loop`_).
+Flat timing across both levels checks the sum.
 
 Switched supply
 ===============
@@ -738,7 +1194,9 @@ with an asynchronous reset. A slice has eight chains, of 756 to 760 flops in
 8 to 15 through slices 4 to 7, so the always-on part can be tested with ``VDD_SW`` off.
 Each top chain runs through one chain of each of its four slices and an eighth of the
 top's 2,210 registers (``runs/top_place_1.rst``), about 3,300 flops (estimate), 33 us at
-100 MHz. The top's flops were not yet scan flops in that run. The sequencer's
+100 MHz. The top's flops were not yet scan flops in that run. The stages in the channel
+are top flops in the always-on domain, those of slices 4 to 7 included, so they go on
+chains 0 to 7. The sequencer's
 isolation, clock-enable, reset and ``pwr_sw_en`` flops hold their value in test mode
 and are on no chain, so shifting can neither clamp chains 8 to 15 nor toggle the
 regulator.

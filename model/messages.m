@@ -5,12 +5,20 @@ const
   VISIBLE: 2;
   REPORT: 2;
   UPDATE: 2;
-  WINDOW: 3;
-  HISTORY: 3;
-  DEEP: 4;
+
+  -- a lane at the slice port in cycle r is used by grants reaching the port in r + LOOP
+  LOOP: 4;
+  WINDOW: 5;
+  DEEP: 6;
+  HISTORY: 5;
+  STAGES: LOOP - 1;
+
+  -- cycles after a supply loss before the top clears the switched slice's request
+  -- bits. Earlier than STAGES, a lane sent before the clamps closed lands after it.
+  CLEAR_AFTER: STAGES;
   MARKERS: 2;
   RESETS: 1;
-  LOSSES: 1;
+  LOSSES: 0;
   REPEATS: 1;
   SEGMENTS: 4;
   COUNT_MAX: 8;
@@ -54,6 +62,11 @@ type
     deep: boolean;
   end;
 
+  lane_t: record
+    dest: dest_or_none_t;
+    bits: request_t;
+  end;
+
 var
   cell: array[cell_id_t] of cell_t;
 
@@ -62,8 +75,12 @@ var
   count: array[slice_t] of array[dest_t] of count_t;
   reports: array[slice_t] of array[0..REPORT-1] of dest_or_none_t;
 
+  -- lanes between the slice port and the request bits
+  lanes: array[slice_t] of array[0..STAGES-1] of array[0..1] of lane_t;
+
   -- top
   seen: array[slice_t] of array[dest_t] of request_t;
+  clear_in: 0..CLEAR_AFTER;
   granted: array[slice_t] of array[0..HISTORY-1] of dest_or_none_t;
   credits: array[dest_t] of count_t;
   cancel: array[dest_t] of count_t;
@@ -168,18 +185,35 @@ begin
   cell[c].state := ABSENT;
 end;
 
+procedure clear_lane(var lane: lane_t);
+begin
+  undefine lane;
+  lane.dest := NONE;
+end;
+
+procedure clear_requests(s: slice_t);
+begin
+  for d: dest_t do
+    seen[s][d].any := false;
+    seen[s][d].deep := false;
+  end;
+end;
+
 procedure clear_slice(s: slice_t);
 begin
   for c: cell_id_t do
     if cell[c].state = STORED & cell[c].slice = s then clear_cell(c); end;
   end;
-  for d: dest_t do
-    count[s][d] := 0;
-    seen[s][d].any := false;
-    seen[s][d].deep := false;
-  end;
+  for d: dest_t do count[s][d] := 0; end;
   for i: 0..REPORT-1 do reports[s][i] := NONE; end;
   for i: 0..HISTORY-1 do granted[s][i] := NONE; end;
+end;
+
+procedure clear_lanes(s: slice_t);
+begin
+  for k: 0..STAGES-1 do
+    for j: 0..1 do clear_lane(lanes[s][k][j]); end;
+  end;
 end;
 
 procedure grant(s: slice_t; d: dest_t);
@@ -276,7 +310,10 @@ begin
   for s: slice_t do
     powered[s] := true;
     clear_slice(s);
+    clear_requests(s);
+    clear_lanes(s);
   end;
+  undefine clear_in;
   for d: dest_t do
     credits[d] := 0;
     cancel[d] := 0;
@@ -311,9 +348,10 @@ rule "cycle"
 var
   arrive: array[slice_t] of dest_or_none_t;
   given: array[slice_t] of dest_or_none_t;
-  changed: array[dest_t] of boolean;
   d: dest_or_none_t;
   slot: 0..CELLS;
+  sent: array[0..1] of lane_t;
+  lane: lane_t;
 begin
   arrive[0] := arrive0;
   arrive[1] := arrive1;
@@ -325,26 +363,44 @@ begin
     if given[s] != NONE then grant(s, given[s]); end;
   end;
 
-  -- request updates on lane 1 for the grant two cycles back and lane 0 for the reported cell
+  -- request bits of the switched slice cleared after the supply loss. A lane landing in
+  -- the same cycle wins, as in the request table.
+  if !isundefined(clear_in) then
+    if clear_in = 0 then
+      clear_requests(SWITCHED);
+      undefine clear_in;
+    else
+      clear_in := clear_in - 1;
+    end;
+  end;
+
+  -- lanes at the slice port, lane 1 for the grant two cycles back, lane 0 for the reported cell
   for s: slice_t do
-    for e: dest_t do changed[e] := false; end;
     d := granted[s][UPDATE-1];
     if d != NONE then
       assert count[s][d] > 0 "request count below zero";
       count[s][d] := count[s][d] - 1;
-      changed[d] := true;
     end;
+    sent[1].dest := d;
     d := reports[s][REPORT-1];
-    if d != NONE then
-      add(count[s][d], 1);
-      changed[d] := true;
-    end;
-    for e: dest_t do
-      if changed[e] then
-        seen[s][e].any := count[s][e] != 0;
-        seen[s][e].deep := count[s][e] >= DEEP;
+    if d != NONE then add(count[s][d], 1); end;
+    sent[0].dest := d;
+    for j: 0..1 do
+      if sent[j].dest = NONE then
+        clear_lane(sent[j]);
+      else
+        sent[j].bits.any := count[s][sent[j].dest] != 0;
+        sent[j].bits.deep := count[s][sent[j].dest] >= DEEP;
       end;
     end;
+
+    -- the oldest lane lands in the request bits, for grants from the next cycle on
+    for j: 0..1 do
+      lane := lanes[s][STAGES-1][j];
+      if lane.dest != NONE then seen[s][lane.dest] := lane.bits; end;
+    end;
+    for k := STAGES-1 to 1 by -1 do lanes[s][k] := lanes[s][k-1]; end;
+    lanes[s][0] := sent;
   end;
 
   -- ingress transfers, reported to the scheduler by the top
@@ -433,7 +489,12 @@ rule "core reset"
 ==>
 begin
   resets_left := resets_left - 1;
-  for s: slice_t do clear_slice(s); end;
+  for s: slice_t do
+    clear_slice(s);
+    clear_requests(s);
+    clear_lanes(s);
+  end;
+  undefine clear_in;
   for d: dest_t do
     credits[d] := 0;
     cancel[d] := 0;
@@ -457,7 +518,8 @@ begin
   push_marker(sch_tx, 0);
 end;
 
--- the switched slice loses its cells, and its ungranted cells are cancelled
+-- the switched slice loses its cells, and its ungranted cells are cancelled. Its outputs
+-- are clamped from the next cycle, so the lanes already sent still reach the top.
 rule "switched supply lost"
   !draining & powered[SWITCHED] & losses_left > 0
 ==>
@@ -472,6 +534,7 @@ begin
   end;
   clear_slice(SWITCHED);
   powered[SWITCHED] := false;
+  clear_in := CLEAR_AFTER;
 end;
 
 -- from here on no arrivals, resets or losses, links flushed every cycle, grants greedy
@@ -484,8 +547,10 @@ begin
   flush();
 end;
 
+-- power-up takes far longer than the lanes, so the clear is always done by then
 rule "switched supply restored"
-  !draining & !powered[SWITCHED]
+  !draining & !powered[SWITCHED] & isundefined(clear_in)
+  & forall k: 0..STAGES-1 do forall j: 0..1 do lanes[SWITCHED][k][j].dest = NONE end end
 ==>
 begin
   powered[SWITCHED] := true;

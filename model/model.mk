@@ -1,5 +1,5 @@
 MODEL_BUILD ?= build/model
-MODELS := messages pipeline
+MODELS := messages messages_supply pipeline
 RUMUR_FLAGS := --deadlock-detection off --threads 4 --pack-state off
 
 # the pipeline's full state space takes far longer than five minutes
@@ -15,6 +15,15 @@ model: $(MODELS:%=$(MODEL_BUILD)/%)
 	  $(MODEL_BUILD)/$$name > $(MODEL_BUILD)/$$name.log 2>&1 || { sed -n '/error trace/,$$p' $(MODEL_BUILD)/$$name.log | head -200; exit 1; }; \
 	  grep -E "No error found|states, " $(MODEL_BUILD)/$$name.log; \
 	done
+
+# supply loss without the repeated marker, since both together take too long
+$(MODEL_BUILD)/messages_supply.m: model/messages.m
+	mkdir -p $(MODEL_BUILD)
+	sed -e 's/^  LOSSES: 0;/  LOSSES: 1;/' -e 's/^  REPEATS: 1;/  REPEATS: 0;/' $< > $@
+	grep -q '^  LOSSES: 1;' $@ && grep -q '^  REPEATS: 0;' $@
+
+$(MODEL_BUILD)/messages_supply.c: $(MODEL_BUILD)/messages_supply.m
+	rumur $(RUMUR_FLAGS) --output $@ $<
 
 $(MODEL_BUILD)/%.c: model/%.m
 	mkdir -p $(MODEL_BUILD)

@@ -11,7 +11,7 @@ read_db $::env(BUILD)/floorplan.odb
 #    never isolates, stops or resets a slice or toggles pwr_sw_en
 #  - the chain ends, whose data input is the chain
 #  - flops with an asynchronous clear, which have no scan twin in the kit
-set held {^(u_sequencer\.(isolate|clock_enable|slice_rst_n|pwr_sw_en)|u_isolation\d\.u_(inner|outer)_copy\.|u_reset_copy\.|u_enable_copy\.|u_scan_end\.)}
+set held {^(u_sequencer\.(isolate|clock_enable|slice_rst_n|pwr_sw_en)|u_isolation\d\.u_(inner|outer)_copy\.|u_control_stage\.|u_reset_copy\.|u_enable_copy\.|u_scan_end\.)}
 set db [ord::get_db]
 set block [ord::get_db_block]
 set scan_enable [[$block findBTerm scan_en] getNet]

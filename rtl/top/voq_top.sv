@@ -98,9 +98,8 @@ module voq_top #(
   logic core_sync_n;
   logic ctrl_rst_n;
   logic west_rst_n;
+  logic [3:0] column_rst_n;
   logic [3:0] east_rst_n;
-  logic gate_rst_n;
-  logic copy_rst_n;
   logic marker_rst_n;
 
   logic [7:0]          sequencer_rst_n;
@@ -109,6 +108,13 @@ module voq_top #(
   logic                grant_stop;
   logic                ingress_open;
   logic                cancel;
+  logic [7:0]          control_rst_n;
+  logic                control_clock_enable;
+  logic                control_pass;
+  logic                control_ingress_open;
+  logic                grant_stop_late;
+  logic                cancel_late;
+  logic                waiting_late;
   logic                switch_enable;
   logic                link_open;
 
@@ -157,8 +163,15 @@ module voq_top #(
   logic [7:0]          status_empty;
   logic [7:0]          status_error;
 
+  logic [7:0]          arbiter_gnt_valid;
+  logic [7:0][5:0]     arbiter_gnt_dest;
   logic [7:0]          gnt_valid;
   logic [7:0][5:0]     gnt_dest;
+  logic [7:0][1:0]     lane_valid;
+  logic [7:0][11:0]    lane_dest;
+  logic [7:0][1:0]     lane_any;
+  logic [7:0][1:0]     lane_deep;
+  logic [7:0]          lane_ready;
   logic [7:4]          switched_grant_valid;
   logic [7:4][5:0]     switched_grant_dest;
   logic [7:0]          bridge_cfg_valid;
@@ -173,6 +186,15 @@ module voq_top #(
   logic [7:0]          withhold;
   logic [7:0]          answer_done;
   logic [31:0]         answer_rdata;
+  logic [3:0][1:0]     column_cfg_valid;
+  logic [3:0]          column_cfg_write;
+  logic [3:0][9:0]     column_cfg_addr;
+  logic [3:0][31:0]    column_cfg_wdata;
+  logic [3:0][31:0]    column_rdata;
+  logic [7:0]          column_done;
+  logic [7:0]          column_ready;
+  logic [7:0]          column_empty;
+  logic [7:0]          column_error;
 
   logic [7:0][DESTINATIONS-1:0] any;
   logic [7:0][DESTINATIONS-1:0] deep;
@@ -234,14 +256,16 @@ module voq_top #(
     .ctrl_rst_n (ctrl_rst_n)
   );
 
-  // Core reset tree. The leaves stand beside their units, the east ones
-  // 1.3 mm from the synchronizer, and the leaves of the ingress gates and
-  // of the copies of the sequencer's controls between the slices.
-  voq_top_reset_tree #(.LEAVES(7)) u_reset_tree (
-    .clk        (clk_core),
-    .raw_rst_n  (rst_core_n),
-    .rst_n      (core_sync_n),
-    .leaf_rst_n ({copy_rst_n, gate_rst_n, east_rst_n, west_rst_n})
+  // Core reset tree. The branches stand midway to their leaves, and the
+  // leaves beside their units: the west leaf at the west end, a column leaf
+  // over each column's gates and the east leaves 1.3 mm from the synchronizer.
+  voq_top_reset_tree u_reset_tree (
+    .clk          (clk_core),
+    .raw_rst_n    (rst_core_n),
+    .rst_n        (core_sync_n),
+    .west_rst_n   (west_rst_n),
+    .column_rst_n (column_rst_n),
+    .east_rst_n   (east_rst_n)
   );
 
   // The marker number is reset with the control domain, and its reset
@@ -278,10 +302,10 @@ module voq_top #(
     .req_dest   (slice_req_dest[0]),
     .req_any    (slice_req_any[0]),
     .req_deep   (slice_req_deep[0]),
-    .cfg_valid  (cfg_valid[0]),
-    .cfg_write  (cfg_write),
-    .cfg_addr   (cfg_addr),
-    .cfg_wdata  (cfg_wdata),
+    .cfg_valid  (column_cfg_valid[0][0]),
+    .cfg_write  (column_cfg_write[0]),
+    .cfg_addr   (column_cfg_addr[0]),
+    .cfg_wdata  (column_cfg_wdata[0]),
     .cfg_done   (slice_cfg_done[0]),
     .cfg_rdata  (slice_cfg_rdata[0]),
     .sts_ready  (slice_sts_ready[0]),
@@ -292,7 +316,7 @@ module voq_top #(
   voq_top_ingress #(.DESTINATIONS(DESTINATIONS)) u_ingress0 (
     .clk           (clk_core),
     .port_rst_n    (rst_core_n),
-    .rst_n         (gate_rst_n),
+    .rst_n         (column_rst_n[0]),
     .link_open     (link_open),
     .power_open    (1'b1),
     .port_valid    (ing0_valid),
@@ -324,10 +348,10 @@ module voq_top #(
     .req_dest   (slice_req_dest[1]),
     .req_any    (slice_req_any[1]),
     .req_deep   (slice_req_deep[1]),
-    .cfg_valid  (cfg_valid[1]),
-    .cfg_write  (cfg_write),
-    .cfg_addr   (cfg_addr),
-    .cfg_wdata  (cfg_wdata),
+    .cfg_valid  (column_cfg_valid[1][0]),
+    .cfg_write  (column_cfg_write[1]),
+    .cfg_addr   (column_cfg_addr[1]),
+    .cfg_wdata  (column_cfg_wdata[1]),
     .cfg_done   (slice_cfg_done[1]),
     .cfg_rdata  (slice_cfg_rdata[1]),
     .sts_ready  (slice_sts_ready[1]),
@@ -338,7 +362,7 @@ module voq_top #(
   voq_top_ingress #(.DESTINATIONS(DESTINATIONS)) u_ingress1 (
     .clk           (clk_core),
     .port_rst_n    (rst_core_n),
-    .rst_n         (gate_rst_n),
+    .rst_n         (column_rst_n[1]),
     .link_open     (link_open),
     .power_open    (1'b1),
     .port_valid    (ing1_valid),
@@ -370,10 +394,10 @@ module voq_top #(
     .req_dest   (slice_req_dest[2]),
     .req_any    (slice_req_any[2]),
     .req_deep   (slice_req_deep[2]),
-    .cfg_valid  (cfg_valid[2]),
-    .cfg_write  (cfg_write),
-    .cfg_addr   (cfg_addr),
-    .cfg_wdata  (cfg_wdata),
+    .cfg_valid  (column_cfg_valid[2][0]),
+    .cfg_write  (column_cfg_write[2]),
+    .cfg_addr   (column_cfg_addr[2]),
+    .cfg_wdata  (column_cfg_wdata[2]),
     .cfg_done   (slice_cfg_done[2]),
     .cfg_rdata  (slice_cfg_rdata[2]),
     .sts_ready  (slice_sts_ready[2]),
@@ -384,7 +408,7 @@ module voq_top #(
   voq_top_ingress #(.DESTINATIONS(DESTINATIONS)) u_ingress2 (
     .clk           (clk_core),
     .port_rst_n    (rst_core_n),
-    .rst_n         (gate_rst_n),
+    .rst_n         (column_rst_n[2]),
     .link_open     (link_open),
     .power_open    (1'b1),
     .port_valid    (ing2_valid),
@@ -416,10 +440,10 @@ module voq_top #(
     .req_dest   (slice_req_dest[3]),
     .req_any    (slice_req_any[3]),
     .req_deep   (slice_req_deep[3]),
-    .cfg_valid  (cfg_valid[3]),
-    .cfg_write  (cfg_write),
-    .cfg_addr   (cfg_addr),
-    .cfg_wdata  (cfg_wdata),
+    .cfg_valid  (column_cfg_valid[3][0]),
+    .cfg_write  (column_cfg_write[3]),
+    .cfg_addr   (column_cfg_addr[3]),
+    .cfg_wdata  (column_cfg_wdata[3]),
     .cfg_done   (slice_cfg_done[3]),
     .cfg_rdata  (slice_cfg_rdata[3]),
     .sts_ready  (slice_sts_ready[3]),
@@ -430,7 +454,7 @@ module voq_top #(
   voq_top_ingress #(.DESTINATIONS(DESTINATIONS)) u_ingress3 (
     .clk           (clk_core),
     .port_rst_n    (rst_core_n),
-    .rst_n         (gate_rst_n),
+    .rst_n         (column_rst_n[3]),
     .link_open     (link_open),
     .power_open    (1'b1),
     .port_valid    (ing3_valid),
@@ -476,9 +500,9 @@ module voq_top #(
   voq_top_ingress #(.DESTINATIONS(DESTINATIONS), .SWITCHED(1'b1)) u_ingress4 (
     .clk           (clk_core),
     .port_rst_n    (rst_core_n),
-    .rst_n         (gate_rst_n),
+    .rst_n         (column_rst_n[0]),
     .link_open     (link_open),
-    .power_open    (ingress_open),
+    .power_open    (control_ingress_open),
     .port_valid    (ing4_valid),
     .port_ready    (ing4_ready),
     .port_flow     (ing4_flow),
@@ -497,11 +521,11 @@ module voq_top #(
 
   voq_top_isolation u_isolation4 (
     .clk                (clk_core),
-    .rst_n              (copy_rst_n),
+    .clear_n            (rst_core_n),
     .test_mode          (test_mode),
-    .isolate            (isolate),
-    .reset_n            (sequencer_rst_n[4]),
-    .clock_enable       (sequencer_clock_enable),
+    .isolate            (~control_pass),
+    .reset_n            (control_rst_n[4]),
+    .clock_enable       (control_clock_enable),
     .slice_rst_n        (switched_rst_n[4]),
     .slice_clock_enable (switched_clock_enable[4]),
     .port_egr_valid     (egr4_valid),
@@ -532,10 +556,10 @@ module voq_top #(
     .scan_out           (chain[4]),
     .gnt_valid          (gnt_valid[4]),
     .gnt_dest           (gnt_dest[4]),
-    .cfg_valid          (cfg_valid[4]),
-    .cfg_write          (cfg_write),
-    .cfg_addr           (cfg_addr),
-    .cfg_wdata          (cfg_wdata),
+    .cfg_valid          (column_cfg_valid[0][1]),
+    .cfg_write          (column_cfg_write[0]),
+    .cfg_addr           (column_cfg_addr[0]),
+    .cfg_wdata          (column_cfg_wdata[0]),
     .slice_gnt_valid    (slice_gnt_valid[4]),
     .slice_gnt_dest     (slice_gnt_dest[4]),
     .slice_cfg_valid    (slice_cfg_valid[4]),
@@ -578,9 +602,9 @@ module voq_top #(
   voq_top_ingress #(.DESTINATIONS(DESTINATIONS), .SWITCHED(1'b1)) u_ingress5 (
     .clk           (clk_core),
     .port_rst_n    (rst_core_n),
-    .rst_n         (gate_rst_n),
+    .rst_n         (column_rst_n[1]),
     .link_open     (link_open),
-    .power_open    (ingress_open),
+    .power_open    (control_ingress_open),
     .port_valid    (ing5_valid),
     .port_ready    (ing5_ready),
     .port_flow     (ing5_flow),
@@ -599,11 +623,11 @@ module voq_top #(
 
   voq_top_isolation u_isolation5 (
     .clk                (clk_core),
-    .rst_n              (copy_rst_n),
+    .clear_n            (rst_core_n),
     .test_mode          (test_mode),
-    .isolate            (isolate),
-    .reset_n            (sequencer_rst_n[5]),
-    .clock_enable       (sequencer_clock_enable),
+    .isolate            (~control_pass),
+    .reset_n            (control_rst_n[5]),
+    .clock_enable       (control_clock_enable),
     .slice_rst_n        (switched_rst_n[5]),
     .slice_clock_enable (switched_clock_enable[5]),
     .port_egr_valid     (egr5_valid),
@@ -634,10 +658,10 @@ module voq_top #(
     .scan_out           (chain[5]),
     .gnt_valid          (gnt_valid[5]),
     .gnt_dest           (gnt_dest[5]),
-    .cfg_valid          (cfg_valid[5]),
-    .cfg_write          (cfg_write),
-    .cfg_addr           (cfg_addr),
-    .cfg_wdata          (cfg_wdata),
+    .cfg_valid          (column_cfg_valid[1][1]),
+    .cfg_write          (column_cfg_write[1]),
+    .cfg_addr           (column_cfg_addr[1]),
+    .cfg_wdata          (column_cfg_wdata[1]),
     .slice_gnt_valid    (slice_gnt_valid[5]),
     .slice_gnt_dest     (slice_gnt_dest[5]),
     .slice_cfg_valid    (slice_cfg_valid[5]),
@@ -680,9 +704,9 @@ module voq_top #(
   voq_top_ingress #(.DESTINATIONS(DESTINATIONS), .SWITCHED(1'b1)) u_ingress6 (
     .clk           (clk_core),
     .port_rst_n    (rst_core_n),
-    .rst_n         (gate_rst_n),
+    .rst_n         (column_rst_n[2]),
     .link_open     (link_open),
-    .power_open    (ingress_open),
+    .power_open    (control_ingress_open),
     .port_valid    (ing6_valid),
     .port_ready    (ing6_ready),
     .port_flow     (ing6_flow),
@@ -701,11 +725,11 @@ module voq_top #(
 
   voq_top_isolation u_isolation6 (
     .clk                (clk_core),
-    .rst_n              (copy_rst_n),
+    .clear_n            (rst_core_n),
     .test_mode          (test_mode),
-    .isolate            (isolate),
-    .reset_n            (sequencer_rst_n[6]),
-    .clock_enable       (sequencer_clock_enable),
+    .isolate            (~control_pass),
+    .reset_n            (control_rst_n[6]),
+    .clock_enable       (control_clock_enable),
     .slice_rst_n        (switched_rst_n[6]),
     .slice_clock_enable (switched_clock_enable[6]),
     .port_egr_valid     (egr6_valid),
@@ -736,10 +760,10 @@ module voq_top #(
     .scan_out           (chain[6]),
     .gnt_valid          (gnt_valid[6]),
     .gnt_dest           (gnt_dest[6]),
-    .cfg_valid          (cfg_valid[6]),
-    .cfg_write          (cfg_write),
-    .cfg_addr           (cfg_addr),
-    .cfg_wdata          (cfg_wdata),
+    .cfg_valid          (column_cfg_valid[2][1]),
+    .cfg_write          (column_cfg_write[2]),
+    .cfg_addr           (column_cfg_addr[2]),
+    .cfg_wdata          (column_cfg_wdata[2]),
     .slice_gnt_valid    (slice_gnt_valid[6]),
     .slice_gnt_dest     (slice_gnt_dest[6]),
     .slice_cfg_valid    (slice_cfg_valid[6]),
@@ -782,9 +806,9 @@ module voq_top #(
   voq_top_ingress #(.DESTINATIONS(DESTINATIONS), .SWITCHED(1'b1)) u_ingress7 (
     .clk           (clk_core),
     .port_rst_n    (rst_core_n),
-    .rst_n         (gate_rst_n),
+    .rst_n         (column_rst_n[3]),
     .link_open     (link_open),
-    .power_open    (ingress_open),
+    .power_open    (control_ingress_open),
     .port_valid    (ing7_valid),
     .port_ready    (ing7_ready),
     .port_flow     (ing7_flow),
@@ -803,11 +827,11 @@ module voq_top #(
 
   voq_top_isolation u_isolation7 (
     .clk                (clk_core),
-    .rst_n              (copy_rst_n),
+    .clear_n            (rst_core_n),
     .test_mode          (test_mode),
-    .isolate            (isolate),
-    .reset_n            (sequencer_rst_n[7]),
-    .clock_enable       (sequencer_clock_enable),
+    .isolate            (~control_pass),
+    .reset_n            (control_rst_n[7]),
+    .clock_enable       (control_clock_enable),
     .slice_rst_n        (switched_rst_n[7]),
     .slice_clock_enable (switched_clock_enable[7]),
     .port_egr_valid     (egr7_valid),
@@ -838,10 +862,10 @@ module voq_top #(
     .scan_out           (chain[7]),
     .gnt_valid          (gnt_valid[7]),
     .gnt_dest           (gnt_dest[7]),
-    .cfg_valid          (cfg_valid[7]),
-    .cfg_write          (cfg_write),
-    .cfg_addr           (cfg_addr),
-    .cfg_wdata          (cfg_wdata),
+    .cfg_valid          (column_cfg_valid[3][1]),
+    .cfg_write          (column_cfg_write[3]),
+    .cfg_addr           (column_cfg_addr[3]),
+    .cfg_wdata          (column_cfg_wdata[3]),
     .slice_gnt_valid    (slice_gnt_valid[7]),
     .slice_gnt_dest     (slice_gnt_dest[7]),
     .slice_cfg_valid    (slice_cfg_valid[7]),
@@ -853,16 +877,15 @@ module voq_top #(
   // Ingress gates. Every gate stays closed from a core reset until the
   // scheduler echoes the reset marker, and those of slices 4 to 7 also while
   // the sequencer holds them.
-  assign link_open = ~waiting;
+  assign link_open = ~waiting_late;
 
-  // resets of slices 0 to 3, copied beside them; a core reset sets them on
-  // the same edge as the sequencer's flops, and they hold in test mode
-  voq_top_stage #(.WIDTH(4)) u_reset_copy (
-    .clk   (clk_core),
-    .rst_n (copy_rst_n),
-    .hold  (test_mode),
-    .d     (sequencer_rst_n[3:0]),
-    .q     (slice_reset_n)
+  // resets of slices 0 to 3, copied beside them; they hold in test mode
+  voq_top_copy #(.WIDTH(4)) u_reset_copy (
+    .clk     (clk_core),
+    .clear_n (rst_core_n),
+    .hold    (test_mode),
+    .d       (control_rst_n[3:0]),
+    .q       (slice_reset_n)
   );
 
   // Egress gates of slices 0 to 3, beside their ports. These slices take a
@@ -873,7 +896,7 @@ module voq_top #(
 
     voq_top_stage #(.WIDTH(1)) u_open (
       .clk   (clk_core),
-      .rst_n (gate_rst_n),
+      .rst_n (column_rst_n[i]),
       .hold  (1'b0),
       .d     (1'b1),
       .q     (egress_open)
@@ -927,26 +950,43 @@ module voq_top #(
 
   // Scan chains run through the slices of each row; the top's own flops are
   // stitched in at layout. The chain ends come back from the east column, so
-  // a flop beside the west pins ends each chain and is one bit of it.
+  // a flop beside the west pins ends each chain and is one bit of it. It
+  // loads only in shift, so the functional modes have no path from the east
+  // column's chain ends across the die.
   voq_top_stage #(.WIDTH(16)) u_scan_end (
     .clk   (clk_core),
     .rst_n (1'b1),
-    .hold  (1'b0),
+    .hold  (~scan_en),
     .d     ({chain[7], chain[3]}),
     .q     (scan_out)
   );
 
-  // a slice drives cfg_rdata only in its cfg_done cycle, so the read data merge by OR
-  always_comb begin
-    cfg_rdata_merged = '0;
-    for (int i = 0; i < 8; i++) begin
-      cfg_rdata_merged = cfg_rdata_merged | cfg_rdata[i];
-    end
+  // Grant and request stages, in the channel midway between the east end and
+  // each slice. Slices 4 to 7 take them outside the isolation unit, so the
+  // clamps stay beside the slice.
+  for (genvar i = 0; i < 8; i++) begin : g_lane
+    voq_top_stage #(.WIDTH(7)) u_grant_stage (
+      .clk   (clk_core),
+      .rst_n (1'b1),
+      .hold  (1'b0),
+      .d     ({arbiter_gnt_valid[i], arbiter_gnt_dest[i]}),
+      .q     ({gnt_valid[i], gnt_dest[i]})
+    );
+
+    voq_top_stage #(.WIDTH(19)) u_request_stage (
+      .clk   (clk_core),
+      .rst_n (1'b1),
+      .hold  (1'b0),
+      .d     ({req_valid[i], req_dest[i], req_any[i], req_deep[i], sts_ready[i]}),
+      .q     ({lane_valid[i], lane_dest[i], lane_any[i], lane_deep[i], lane_ready[i]})
+    );
   end
 
   // Register bus stages. The bridge sits at the west end and the slices span
-  // 1.3 mm, so the bus, the withhold and the answer each take one stage in
-  // the channel. The withhold and cfg_valid pass alike and stay aligned.
+  // 1.3 mm, so the bus and the withhold take a stage at the die's centre and
+  // the bus another over each column. The withhold reaches the slice's grant
+  // port through four flops and cfg_valid through two, so the bridge raises
+  // the withhold two cycles ahead.
   voq_top_stage #(.WIDTH(51)) u_config_stage (
     .clk   (clk_core),
     .rst_n (1'b1),
@@ -963,20 +1003,53 @@ module voq_top #(
     .q     (withhold)
   );
 
+  // Column c holds slices c and c + 4. Their read data merge by OR, since a
+  // slice drives cfg_rdata only in its cfg_done cycle. The column stage has
+  // no reset, so its read data pass on only with one of its own cfg_done
+  // bits, and what its flops held before the first answer stays out of the
+  // other columns' reads.
+  for (genvar c = 0; c < 4; c++) begin : g_column
+    logic [1:0]  done;
+    logic [31:0] rdata;
+
+    voq_top_stage #(.WIDTH(45)) u_config_copy (
+      .clk   (clk_core),
+      .rst_n (1'b1),
+      .hold  (1'b0),
+      .d     ({cfg_valid[c + 4], cfg_valid[c], cfg_write, cfg_addr, cfg_wdata}),
+      .q     ({column_cfg_valid[c], column_cfg_write[c], column_cfg_addr[c], column_cfg_wdata[c]})
+    );
+
+    voq_top_stage #(.WIDTH(40)) u_answer_column (
+      .clk   (clk_core),
+      .rst_n (1'b1),
+      .hold  (1'b0),
+      .d     ({sts_error[c + 4], sts_error[c], sts_empty[c + 4], sts_empty[c], sts_ready[c + 4], sts_ready[c],
+               cfg_done[c + 4], cfg_done[c], cfg_rdata[c] | cfg_rdata[c + 4]}),
+      .q     ({column_error[c + 4], column_error[c], column_empty[c + 4], column_empty[c],
+               column_ready[c + 4], column_ready[c], done, rdata})
+    );
+
+    assign {column_done[c + 4], column_done[c]} = done;
+    assign column_rdata[c] = rdata & {32{|done}};
+  end
+
+  // column 0 joins column 1, and column 3 column 2, on the way to the centre
+  assign cfg_rdata_merged = (column_rdata[0] | column_rdata[1]) | (column_rdata[3] | column_rdata[2]);
+
   voq_top_stage #(.WIDTH(40)) u_answer_stage (
     .clk   (clk_core),
     .rst_n (1'b1),
     .hold  (1'b0),
-    .d     ({cfg_done, cfg_rdata_merged}),
+    .d     ({column_done, cfg_rdata_merged}),
     .q     ({answer_done, answer_rdata})
   );
 
-  // slice status for the west end, a cycle late
   voq_top_stage #(.WIDTH(24)) u_status_stage (
     .clk   (clk_core),
     .rst_n (1'b1),
     .hold  (1'b0),
-    .d     ({sts_error, sts_empty, sts_ready}),
+    .d     ({column_error, column_empty, column_ready}),
     .q     ({status_error, status_empty, status_ready})
   );
 
@@ -1018,7 +1091,7 @@ module voq_top #(
     .gnt_dest      (switched_grant_dest),
     .arrival_valid (arrival_valid[7:4]),
     .arrival_dest  (arrival_dest[7:4]),
-    .cancel        (cancel),
+    .cancel        (cancel_late),
     .credit_one    (credit_one),
     .credit_two    (credit_two),
     .overflow      (credit_overflow),
@@ -1032,11 +1105,11 @@ module voq_top #(
     .clk       (clk_core),
     .rst_n     (east_rst_n[1]),
     .test_mode (test_mode),
-    .req_valid (req_valid),
-    .req_dest  (req_dest),
-    .req_any   (req_any),
-    .req_deep  (req_deep),
-    .isolated  (grant_stop),
+    .req_valid (lane_valid),
+    .req_dest  (lane_dest),
+    .req_any   (lane_any),
+    .req_deep  (lane_deep),
+    .isolated  (grant_stop_late),
     .any       (any),
     .deep      (deep)
   );
@@ -1048,11 +1121,11 @@ module voq_top #(
     .deep           (deep),
     .credit_one     (credit_one),
     .credit_two     (credit_two),
-    .slice_ready    (sts_ready),
-    .isolated       (grant_stop),
+    .slice_ready    (lane_ready),
+    .isolated       (grant_stop_late),
     .withhold       (withhold),
-    .gnt_valid      (gnt_valid),
-    .gnt_dest       (gnt_dest),
+    .gnt_valid      (arbiter_gnt_valid),
+    .gnt_dest       (arbiter_gnt_dest),
     .switched_valid (switched_grant_valid),
     .switched_dest  (switched_grant_dest),
     .granted        (granted),
@@ -1060,8 +1133,7 @@ module voq_top #(
   );
 
   // Status from the east end for the west end, two stages over the die. The
-  // sequencer's drain check takes sts_empty through the status stage and its
-  // own register, so both arrive two cycles late.
+  // grants of the last three cycles reach the drain check two cycles late.
   voq_top_stage #(.WIDTH(7), .STAGES(2)) u_east_stage (
     .clk   (clk_core),
     .rst_n (1'b1),
@@ -1187,14 +1259,45 @@ module voq_top #(
     .good_sync         (good_sync)
   );
 
-  // the regulator enable follows a cycle late, as the slices' controls do,
-  // so the order of the power-down steps holds at the pins
-  voq_top_stage #(.WIDTH(1)) u_enable_copy (
+  // The regulator enable follows two cycles late, as the slices' controls do
+  // through the centre stage and their copies, so the order of the
+  // power-down steps holds at the pins.
+  voq_top_stage #(.WIDTH(1), .STAGES(2)) u_enable_copy (
     .clk   (clk_core),
     .rst_n (west_rst_n),
     .hold  (test_mode),
     .d     (switch_enable),
     .q     (pwr_sw_en)
+  );
+
+  // The sequencer's controls for the slices pass a stage at the die's centre
+  // on their way to the copies beside the slices, so that no hop is longer
+  // than half the channel. The port clears it with the copies, so that no
+  // copy samples a release while the port lets go.
+  voq_top_copy #(.WIDTH(11)) u_control_stage (
+    .clk     (clk_core),
+    .clear_n (rst_core_n),
+    .hold    (test_mode),
+    .d       ({ingress_open, sequencer_clock_enable, sequencer_rst_n, ~isolate}),
+    .q       ({control_ingress_open, control_clock_enable, control_rst_n, control_pass})
+  );
+
+  // isolation and cancellation for the east end, and the echo wait for the
+  // ingress gates, each through a stage at the die's centre
+  voq_top_stage #(.WIDTH(2)) u_stop_stage (
+    .clk   (clk_core),
+    .rst_n (1'b1),
+    .hold  (1'b0),
+    .d     ({grant_stop, cancel}),
+    .q     ({grant_stop_late, cancel_late})
+  );
+
+  voq_top_stage #(.WIDTH(1)) u_wait_stage (
+    .clk   (clk_core),
+    .rst_n (1'b1),
+    .hold  (1'b0),
+    .d     (waiting),
+    .q     (waiting_late)
   );
 
 endmodule

@@ -24,10 +24,8 @@ module voq_top_arbiter #(
   logic [7:0]                   issued_valid;
   logic [7:0][5:0]              issued_dest;
   logic                         stopped;
-  logic [7:0]                   older_valid;
-  logic [7:0][5:0]              older_dest;
-  logic [7:0]                   oldest_valid;
-  logic [7:0][5:0]              oldest_dest;
+  logic [3:0][7:0]              history_valid;
+  logic [3:0][7:0][5:0]         history_dest;
   logic [7:0][5:0]              slice_last;
   logic [2:0]                   rotation;
 
@@ -37,11 +35,8 @@ module voq_top_arbiter #(
   logic [7:0][DESTINATIONS-1:0] pick;
   logic [7:0]                   pick_valid;
   logic [7:0][5:0]              pick_dest;
-  logic [7:0]                   pick_deep;
   logic [7:0][DESTINATIONS-1:0] recent_mask;
-  logic [7:0]                   allowed;
   logic [7:0]                   grant;
-  logic [7:0]                   advance;
   logic [DESTINATIONS-1:0]      picked_next;
 
   function automatic logic [7:0] first_of_eight(input logic [7:0] bits);
@@ -74,9 +69,10 @@ module voq_top_arbiter #(
   endfunction
 
   // A slice is open to grants when ready and not in the cycle of a grant-side
-  // register read. Isolation is copied here from the sequencer, a cycle late
-  // like the cancellation in the credits, so that no grant to slices 4 to 7 is
-  // counted after the cycle in which their credits are cancelled.
+  // register read. Isolation comes from the sequencer through a stage at the
+  // die's centre and is copied here, two cycles late like the cancellation in
+  // the credits, so that no grant to slices 4 to 7 is counted after the cycle
+  // in which their credits are cancelled.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       open <= '0;
@@ -91,12 +87,28 @@ module voq_top_arbiter #(
   // that did not become a grant only holds the destination back for a cycle
   assign credit_ok = (credit_one & ~picked) | (credit_two & picked);
 
+  // A destination granted to the slice in the last five cycles is not yet
+  // reflected in its request bits, so only deep lets it through again. The
+  // window is applied before the pick, since a slice that picked a
+  // destination it may not take would step past it and could lose it to the
+  // other slices for many rounds. The mask comes from registers alone.
+  always_comb begin
+    for (int s = 0; s < 8; s++) begin
+      for (int d = 0; d < DESTINATIONS; d++) begin
+        recent_mask[s][d] = issued_valid[s] & (issued_dest[s] == 6'(d));
+        for (int k = 0; k < 4; k++) begin
+          recent_mask[s][d] = recent_mask[s][d] | (history_valid[k][s] & (history_dest[k][s] == 6'(d)));
+        end
+      end
+    end
+  end
+
   always_comb begin
     for (int s = 0; s < 8; s++) begin
       logic active;
 
       active = open[s] & ((s < 4) | ~stopped);
-      eligible[s] = any[s] & credit_ok & {DESTINATIONS{active}};
+      eligible[s] = any[s] & (deep[s] | ~recent_mask[s]) & credit_ok & {DESTINATIONS{active}};
     end
   end
 
@@ -124,26 +136,10 @@ module voq_top_arbiter #(
         pick[s] = first_one(eligible[s]);
       end
       pick_valid[s] = |eligible[s];
-      pick_deep[s] = |(pick[s] & deep[s]);
       pick_dest[s] = '0;
       for (int d = 0; d < DESTINATIONS; d++) begin
         pick_dest[s] = pick_dest[s] | ({6{pick[s][d]}} & 6'(d));
       end
-    end
-  end
-
-  // A destination granted to the slice in the last three cycles is not yet
-  // reflected in its request bits, so only deep lets it through again. The
-  // picks are compared as one-hot vectors, which keeps the encoder of
-  // pick_dest off the way to the grant.
-  always_comb begin
-    for (int s = 0; s < 8; s++) begin
-      for (int d = 0; d < DESTINATIONS; d++) begin
-        recent_mask[s][d] = (issued_valid[s] & (issued_dest[s] == 6'(d)))
-                          | (older_valid[s] & (older_dest[s] == 6'(d)))
-                          | (oldest_valid[s] & (oldest_dest[s] == 6'(d)));
-      end
-      allowed[s] = pick_valid[s] & (pick_deep[s] | ~|(pick[s] & recent_mask[s]));
     end
   end
 
@@ -160,8 +156,7 @@ module voq_top_arbiter #(
                          & (3'(other - int'(rotation)) < 3'(s - int'(rotation))));
         end
       end
-      grant[s] = allowed[s] & ~lost;
-      advance[s] = pick_valid[s] & ~lost;
+      grant[s] = pick_valid[s] & ~lost;
     end
   end
 
@@ -191,10 +186,8 @@ module voq_top_arbiter #(
       gnt_dest <= '0;
       issued_valid <= '0;
       issued_dest <= '0;
-      older_valid <= '0;
-      older_dest <= '0;
-      oldest_valid <= '0;
-      oldest_dest <= '0;
+      history_valid <= '0;
+      history_dest <= '0;
       picked <= '0;
       rotation <= '0;
       slice_last <= '1;
@@ -203,21 +196,19 @@ module voq_top_arbiter #(
       gnt_dest <= pick_dest;
       issued_valid <= grant;
       issued_dest <= pick_dest;
-      older_valid <= issued_valid;
-      older_dest <= issued_dest;
-      oldest_valid <= older_valid;
-      oldest_dest <= older_dest;
+      history_valid <= {history_valid[2:0], issued_valid};
+      history_dest <= {history_dest[2:0], issued_dest};
       picked <= picked_next;
       rotation <= rotation + 3'd1;
       for (int s = 0; s < 8; s++) begin
-        if (advance[s]) begin
+        if (grant[s]) begin
           slice_last[s] <= pick_dest[s];
         end
       end
     end
   end
 
-  assign grant_recent = issued_valid[7:4] | older_valid[7:4] | oldest_valid[7:4];
+  assign grant_recent = issued_valid[7:4] | history_valid[0][7:4] | history_valid[1][7:4];
   assign switched_valid = issued_valid[7:4];
   assign switched_dest = issued_dest[7:4];
 

@@ -34,9 +34,9 @@ module voq_top_ingress #(
     assign open = link_open & power_open;
   end
 
-  // The gate is a copy beside the port, one cycle behind the sequencer and
-  // the scheduler link, because both sit at the die's ends and ready has
-  // the port's output budget. The core reset port also clears it
+  // The gate is a copy beside the port, two cycles behind the sequencer and
+  // the scheduler link, whose controls pass a stage at the die's centre,
+  // because both sit at the die's ends and ready has the port's output budget. The core reset port also clears it
   // asynchronously, as it does the reset tree's flops, so that ready and
   // valid fall with the port and no cell is taken on the first edge of a
   // core reset.

@@ -1,6 +1,6 @@
 module voq_top_isolation (
   input  logic         clk,
-  input  logic         rst_n,
+  input  logic         clear_n,
   input  logic         test_mode,
   input  logic         isolate,
   input  logic         reset_n,
@@ -50,24 +50,24 @@ module voq_top_isolation (
   logic outer_pass;
   logic inner_pass;
 
-  // Local copies of the sequencer's controls, a cycle behind it: one in the
+  // Local copies of the centre stage of the sequencer's controls: one in the
   // north strip for the outer clamps, the others in the channel beside the
-  // inner edge and the slice's clock gate. A core reset sets them on the
-  // same edge as the sequencer's flops, and like those they hold in test mode.
-  voq_top_stage #(.WIDTH(1)) u_outer_copy (
-    .clk   (clk),
-    .rst_n (rst_n),
-    .hold  (test_mode),
-    .d     (~isolate),
-    .q     (outer_pass)
+  // inner edge and the slice's clock gate. The core reset port clears them,
+  // and like the sequencer's flops they hold in test mode.
+  voq_top_copy #(.WIDTH(1)) u_outer_copy (
+    .clk     (clk),
+    .clear_n (clear_n),
+    .hold    (test_mode),
+    .d       (~isolate),
+    .q       (outer_pass)
   );
 
-  voq_top_stage #(.WIDTH(3)) u_inner_copy (
-    .clk   (clk),
-    .rst_n (rst_n),
-    .hold  (test_mode),
-    .d     ({~isolate, reset_n, clock_enable}),
-    .q     ({inner_pass, slice_rst_n, slice_clock_enable})
+  voq_top_copy #(.WIDTH(3)) u_inner_copy (
+    .clk     (clk),
+    .clear_n (clear_n),
+    .hold    (test_mode),
+    .d       ({~isolate, reset_n, clock_enable}),
+    .q       ({inner_pass, slice_rst_n, slice_clock_enable})
   );
 
   // clamps on the outer edge; the ingress gate closes ready and valid

@@ -18,6 +18,7 @@ module voq_top_requests #(
   logic                         isolated_copy;
   logic                         isolated_q;
   logic                         isolated_late;
+  logic                         isolated_last;
   logic [7:0][1:0]              lane_valid;
   logic [7:0][11:0]             lane_dest;
   logic [7:0][1:0]              lane_any;
@@ -46,18 +47,21 @@ module voq_top_requests #(
     lane_deep <= req_deep;
   end
 
-  // The copy of isolation follows the sequencer a cycle later, on the same
-  // edge as the inner clamps, which sit beside the slices. The clear takes one
-  // stage more, as the lanes do.
+  // The copy of isolation acts on the same edge as the inner clamps beside
+  // the slices. The last lanes to pass the clamps still take the request
+  // stage and the lane register, and a lane wins over a clear in the same
+  // cycle, so the clear waits two cycles more.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       isolated_copy <= 1'b1;
       isolated_q <= 1'b1;
       isolated_late <= 1'b1;
+      isolated_last <= 1'b1;
     end else begin
       isolated_copy <= isolated;
       isolated_q <= isolated_copy;
       isolated_late <= isolated_q;
+      isolated_last <= isolated_late;
     end
   end
 
@@ -66,7 +70,7 @@ module voq_top_requests #(
   // the same bits when they name one destination
   always_comb begin
     for (int s = 0; s < 8; s++) begin
-      clear[s] = (s >= 4) & isolated_q & ~isolated_late;
+      clear[s] = (s >= 4) & isolated_late & ~isolated_last;
       for (int d = 0; d < DESTINATIONS; d++) begin
         hit0[s][d] = lane_valid[s][0] & (lane_dest[s][5:0] == 6'(d));
         hit1[s][d] = lane_valid[s][1] & (lane_dest[s][11:6] == 6'(d));

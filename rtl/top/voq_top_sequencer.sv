@@ -63,11 +63,11 @@ module voq_top_sequencer (
   assign state_code = {1'b0, state};
   assign powered = (state == RESET) | (state == INIT) | (state == ON) | (state == DRAIN) | (state == STOP);
 
-  // empty_q is sts_empty of two cycles before, and grant_recent covers the
-  // grants of cycles two to four before, so both look at the same cycle. The
-  // ingress gates follow ingress_open a cycle later, so the first three
-  // cycles of DRAIN can still miss a transfer and are not taken.
-  assign drained = &(empty_q & ~grant_recent) & (count >= 32'd3);
+  // empty_q is sts_empty of three cycles before, and grant_recent covers the
+  // grants that reach the slices one to three cycles before. The ingress
+  // gates follow ingress_open two cycles late, so a transfer can still come
+  // in the first two cycles of DRAIN, and the first five checks can miss it.
+  assign drained = &(empty_q & ~grant_recent) & (count >= 32'd5);
 
   // every flop here holds in test mode, so that shifting never isolates the
   // switched slices or toggles the regulator enable; grant_stop repeats
