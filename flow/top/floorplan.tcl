@@ -30,6 +30,86 @@ set slice_master [[dict get $slices 0] getMaster]
 set slice_width [microns [$slice_master getWidth]]
 set slice_height [microns [$slice_master getHeight]]
 
+# register stages on the die-crossing ways
+# Each row: instance pattern (@ takes the index), indices, where the way
+# starts, where it ends, and the slice pins at its slice end. An end is east,
+# west, @ (slice @'s pins), or another stage, which stands in for the end
+# only where that stage exists. A family whose scope (g_lane, g_column or the
+# stage itself) is not in the netlist is left out. Once the scope is there,
+# every member must have flops, so a stage that synthesis lost or renamed
+# stops the floorplan.
+set stage_table {
+  u_config_stage              {}              west                  {0 1 2 3 4 5 6 7}  {cfg_valid cfg_write cfg_addr* cfg_wdata*}
+  u_withhold_stage            {}              west                  east               {}
+  u_answer_stage              {}              {0 1 2 3 4 5 6 7}     west               {cfg_done cfg_rdata*}
+  u_status_stage              {}              {0 1 2 3 4 5 6 7}     west               {sts_*}
+  u_east_stage                {}              east                  west               {}
+  g_lane[@].u_grant_stage     {0 1 2 3 4 5 6 7}  east               @                  {gnt_*}
+  g_lane[@].u_request_stage   {0 1 2 3 4 5 6 7}  @                  east               {req_*}
+  g_column[@].u_config_copy   {0 1 2 3}       {u_config_stage west} {@ @+4}            {cfg_valid cfg_write cfg_addr* cfg_wdata*}
+  g_column[@].u_answer_column {0 1 2 3}       {@ @+4}               {u_answer_stage west} {cfg_done cfg_rdata*}
+  u_control_stage             {}              west                  {0 1 2 3 4 5 6 7}  {rst_core_n}
+  u_stop_stage                {}              west                  east               {}
+  u_wait_stage                {}              east                  {0 1 2 3 4 5 6 7}  {ing_valid}
+}
+
+proc plain_name {inst} {
+  string map {\\ {}} [$inst getName]
+}
+
+set stage_flops {}
+set stage_member {}
+foreach inst [$block getInsts] {
+  if {[$inst getMaster] ne "NULL" && [[$inst getMaster] isSequential]} {
+    set name [plain_name $inst]
+    if {[regexp {^(.+)\.[^.]+$} $name -> owner]} {
+      dict lappend stage_flops $owner $inst
+    }
+  }
+}
+set scopes {}
+foreach inst [$block getInsts] {
+  if {[regexp {^([^.]+)\.} [plain_name $inst] -> scope]} {
+    dict set scopes [regsub {\[[0-9]+\]$} $scope {[@]}] 1
+  }
+}
+set stages {}
+foreach {pattern indices from to pins} $stage_table {
+  set scope [lindex [split $pattern .] 0]
+  if {![dict exists $scopes $scope]} {
+    puts "floorplan: stage family $pattern is not in this netlist"
+    continue
+  }
+  set names {}
+  if {$indices eq ""} {
+    lappend names $pattern {}
+  } else {
+    foreach index $indices {
+      lappend names [string map [list @ $index] $pattern] $index
+    }
+  }
+  set missing {}
+  set found 0
+  foreach {name index} $names {
+    if {[dict exists $stage_flops $name]} {
+      incr found
+      dict set stages $name [dict create index $index from $from to $to pins $pins]
+      foreach inst [dict get $stage_flops $name] {
+        dict set stage_member [$inst getName] $name
+      }
+    } else {
+      lappend missing $name
+    }
+  }
+  if {[llength $missing] > 0} {
+    error "floorplan: stage family $pattern has [llength $missing] members without flops: [join $missing {, }]"
+  }
+  puts "floorplan: stage family $pattern, $found of [expr {[llength $names] / 2}] found"
+}
+if {[dict size $stages] == 0} {
+  error "floorplan: no register stage of the stage table is in the netlist"
+}
+
 # units by name, for the fences at the die's ends
 set east_units {u_credits u_arbiter u_requests u_sch_tx u_sch_rx}
 set west_units {u_axi u_registers u_bridge u_sequencer u_clocking}
@@ -62,7 +142,8 @@ for {set pass 0} {$pass < 4} {incr pass} {
   set joined 0
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $side_of $name] || [string match u_* $name] || [[$inst getMaster] isBlock]} {
+    if {[dict exists $side_of $name] || [string match u_* $name] || [dict exists $stage_member $name]
+        || [[$inst getMaster] isBlock]} {
       continue
     }
     set sides {}
@@ -166,6 +247,161 @@ dict for {side box} $fences {
     $group addInst $inst
   }
 }
+
+# stage fences in the channel
+# A stage's flops go into a fence at the middle of its way along the channel,
+# and a stage of several ranks spreads them at even steps from its start.
+# The fence spans the channel's rows and holds the flops at a quarter of its
+# area, which leaves room for the repair buffers that join no fence.
+set channel_bottom [expr {$south_row + $slice_height}]
+set channel_top $north_row
+set stage_density 0.25
+set stage_gap 2.0
+proc end_x {end index} {
+  global fences stage_boxes slices dbu
+  set places {}
+  foreach item $end {
+    set item [string map [list @ $index] $item]
+    if {[regexp {^[0-9]+\+[0-9]+$} $item]} {
+      set item [expr $item]
+    }
+    if {$item eq "east"} {
+      return [lindex [dict get $fences east] 0]
+    } elseif {$item eq "west"} {
+      return [lindex [dict get $fences west] 2]
+    } elseif {[dict exists $stage_boxes $item]} {
+      lassign [dict get $stage_boxes $item] left bottom right top
+      return [expr {($left + $right) / 2}]
+    } elseif {[string is integer -strict $item] && [dict exists $slices $item]} {
+      lappend places $item
+    }
+  }
+  if {[llength $places] == 0} {
+    error "floorplan: no place found for the stage end $end"
+  }
+  return $places
+}
+proc slice_pin_x {slice_list pins from_x} {
+  global slices dbu
+  set far {}
+  foreach slice $slice_list {
+    foreach term [[dict get $slices $slice] getITerms] {
+      set pin [[$term getMTerm] getName]
+      set wanted 0
+      foreach pattern $pins {
+        if {[string match $pattern $pin]} {
+          set wanted 1
+        }
+      }
+      if {!$wanted} {
+        continue
+      }
+      set box [$term getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+      if {$far eq "" || abs($x - $from_x) > abs($far - $from_x)} {
+        set far $x
+      }
+    }
+  }
+  if {$far eq ""} {
+    error "floorplan: no slice pin matches $pins on slices $slice_list"
+  }
+  return $far
+}
+proc stage_rank {inst members} {
+  # the flops have QN alone, so a later rank takes the earlier one through an inverter
+  set rank 0
+  set net [[$inst findITerm D] getNet]
+  for {set hop 0} {$hop < 3 && $net ne "NULL"} {incr hop} {
+    set driver {}
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver [$term getInst]
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    if {[lsearch -exact $members $driver] >= 0} {
+      return [expr {[stage_rank $driver $members] + 1}]
+    }
+    if {![string match {INV*} [[$driver getMaster] getName]] && ![string match {BUF*} [[$driver getMaster] getName]]} {
+      break
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return $rank
+}
+
+set stage_boxes {}
+set taken {}
+set stage_total 0
+dict for {name stage} $stages {
+  set members [dict get $stage_flops $name]
+  set index [dict get $stage index]
+  set pins [dict get $stage pins]
+  set ranks {}
+  foreach inst $members {
+    dict lappend ranks [stage_rank $inst $members] $inst
+  }
+  set from_x [end_x [dict get $stage from] $index]
+  set to_x [end_x [dict get $stage to] $index]
+  if {![string is double -strict $from_x]} {
+    set from_x [slice_pin_x $from_x $pins $to_x]
+  } elseif {![string is double -strict $to_x]} {
+    set to_x [slice_pin_x $to_x $pins $from_x]
+  }
+  set count [dict size $ranks]
+  foreach rank [lsort -integer [dict keys $ranks]] {
+    set flops [dict get $ranks $rank]
+    set area 0
+    foreach inst $flops {
+      set master [$inst getMaster]
+      if {[regexp {^DFFHQNx(\d)_ASAP7_75t_(R|L|SL)$} [$master getName] -> drive vt]} {
+        set master [[ord::get_db] findMaster SDFHx${drive}_ASAP7_75t_$vt]
+      }
+      set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    }
+    set width [snap_up [expr {max(4.0, $area / $stage_density / ($channel_top - $channel_bottom))}] $step]
+    set centre [expr {$from_x + ($to_x - $from_x) * ($rank + 1) / ($count + 1.0)}]
+
+    # side by side with the fences already taken, nearest the wanted centre
+    set best {}
+    set candidates [list $centre]
+    foreach span $taken {
+      lappend candidates [expr {[lindex $span 0] - $stage_gap - $width / 2}] [expr {[lindex $span 1] + $stage_gap + $width / 2}]
+    }
+    foreach x $candidates {
+      set clash 0
+      foreach span $taken {
+        if {$x + $width / 2 + $stage_gap > [lindex $span 0] && $x - $width / 2 - $stage_gap < [lindex $span 1]} {
+          set clash 1
+        }
+      }
+      if {!$clash && ($best eq "" || abs($x - $centre) < abs($best - $centre))} {
+        set best $x
+      }
+    }
+    set left [expr {$best - $width / 2}]
+    set right [expr {$best + $width / 2}]
+    lappend taken [list $left $right]
+    set label [expr {$count > 1 ? "$name rank $rank" : $name}]
+    set box [list $left $channel_bottom $right $channel_top]
+    if {$rank == 0 || ![dict exists $stage_boxes $name]} {
+      dict set stage_boxes $name $box
+    }
+    set region [odb::dbRegion_create $block [string map {" " _} "stage $label"]]
+    odb::dbBox_create $region {*}[lmap value $box { expr {int(round($value * $dbu))} }]
+    set group [odb::dbGroup_create $region [string map {" " _} "stage $label"]]
+    foreach inst $flops {
+      $group addInst $inst
+    }
+    incr stage_total [llength $flops]
+    puts [format "floorplan: stage %s, %d flops, way %.1f to %.1f um, fence x %.1f to %.1f um (centre wanted %.1f)" \
+      $label [llength $flops] $from_x $to_x $left $right $centre]
+  }
+}
+puts "floorplan: $stage_total stage flops in [llength $taken] channel fences"
 
 # cell ports, straight under or over their slice pins
 proc track {x} {

@@ -11,6 +11,33 @@ set block [ord::get_db_block]
 # that the stages between the ends and the slices spread along their ways
 global_placement -density 0.6 -timing_driven
 
+# stage flops as placed in their channel fences
+set stage_flops {}
+foreach group [$block getGroups] {
+  if {[string match stage_* [$group getName]]} {
+    foreach inst [$group getInsts] {
+      if {[[$inst getMaster] isSequential]} {
+        dict lappend stage_flops [$group getName] [$inst getName]
+      }
+    }
+  }
+}
+proc report_stages {stage_flops} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  dict for {name insts} $stage_flops {
+    set xs {}
+    set ys {}
+    foreach inst $insts {
+      lassign [[[ord::get_db_block] findInst $inst] getLocation] x y
+      lappend xs [expr {$x / double($dbu)}]
+      lappend ys [expr {$y / double($dbu)}]
+    }
+    puts [format "place: %s, %d flops, x %.1f to %.1f, y %.1f to %.1f um" $name [llength $insts] \
+      [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$ys]]
+  }
+}
+report_stages $stage_flops
+
 # The fences go before repair, since a buffer that joins its driver's fence
 # is held there even when its loads are at the other end of the die. No
 # global placement follows, which would draw the end units back toward the
@@ -177,6 +204,21 @@ report_tns
 report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -fields {slew cap fanout} > $::env(BUILD)/place_setup.rpt
 report_checks -path_delay min -group_path_count 5 > $::env(BUILD)/place_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(BUILD)/place_electrical.rpt
+
+# ways into and out of the stages
+report_stages $stage_flops
+set stage_pins {}
+dict for {name insts} $stage_flops {
+  foreach inst $insts {
+    lappend stage_pins [sta::find_pin $inst/D]
+  }
+}
+if {[llength $stage_pins] > 0} {
+  report_checks -path_delay max -through $stage_pins -group_path_count 40 -endpoint_path_count 1 \
+    -fields {slew cap fanout} > $::env(BUILD)/place_stages.rpt
+  report_checks -path_delay max -from [get_cells -of_objects $stage_pins] -group_path_count 40 -endpoint_path_count 1 \
+    -fields {slew cap fanout} >> $::env(BUILD)/place_stages.rpt
+}
 
 write_db $::env(BUILD)/place.odb
 write_def $::env(BUILD)/place.def
