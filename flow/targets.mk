@@ -11,7 +11,8 @@ SLICE_LAST_STAGE ?= $(if $(wildcard $(SLICE_BUILD)/final.odb),final,place)
 SLICE_LAST_NETLIST = $(SLICE_BUILD)/$(SLICE_LAST_STAGE).v
 SLICE_POWER = $(TARGETS_BUILD)/slice_power_$(SLICE_LAST_STAGE)
 
-.PHONY: slice-slvt slice-slvt-bad slice-power slice-power-bad top-slvt top-ir-sw-off top-ir-sw-off-bad top-flat-timing top-flat-timing-bad
+.PHONY: slice-slvt slice-slvt-bad slice-power slice-power-bad top-slvt top-ir-sw-off top-ir-sw-off-bad top-flat-timing top-flat-timing-bad \
+  top-clock-arrivals top-clock-arrivals-bad
 
 slice-slvt: $(SLICE_BUILD)/$(SLICE_LAST_STAGE).odb $(if $(filter place,$(SLICE_LAST_STAGE)),$(SLICE_LAST_NETLIST))
 	python3 scripts/slvt_share.py $(SLICE_LAST_NETLIST)
@@ -97,3 +98,37 @@ top-flat-timing-bad:
 	  $(FLAT_STA) scripts/flat_timing.tcl > $(TARGETS_BUILD)/flat_timing_bad.log 2>&1 || status=$$?; \
 	if [ $$status -eq 0 ] || ! grep -q 'setup misses' $(TARGETS_BUILD)/flat_timing_bad.log; then \
 	  echo "flat timing gave exit $$status on its bad case, a setup miss was expected"; exit 1; fi
+
+# clock arrivals over the register clock pins of both levels, on the top
+# after the tree with the routed slice in every instance; both corners are
+# measured before the target fails
+CLOCK_STAGE ?= cts
+CLOCK_ARRIVALS = FLOW_HOME=$(FLOW_HOME) TOP_STAGE=$(CLOCK_STAGE) SLICE_BUILD=$(SLICE_BUILD) \
+  SDC=constraints/voq_top_func.sdc SPREAD_LIMIT=100 OFFSET_LIMIT=30
+
+top-clock-arrivals:
+	mkdir -p $(TARGETS_BUILD)
+	status=0; \
+	for corner in SS FF; do \
+	  log=$(TARGETS_BUILD)/clock_arrivals_$$corner.log; \
+	  $(CLOCK_ARRIVALS) CORNER=$$corner TOP_BUILD=$(TOP_BUILD) OUTPUT=$(TARGETS_BUILD)/clock_arrivals \
+	    $(FLAT_STA) scripts/clock_arrivals.tcl > $$log 2>&1 || status=1; \
+	  grep -h -E '^corner|CLOCK ARRIVALS|clock_arrivals:' $$log; \
+	done; \
+	exit $$status
+
+# the bad case is a copy of the netlist with a delay cell ahead of one
+# column's tap, which must fail on the spread at SS
+CLOCK_BAD = $(TARGETS_BUILD)/clock_arrivals_bad
+top-clock-arrivals-bad:
+	mkdir -p $(CLOCK_BAD)/top
+	sed -E -f tests/cases/clock_column_delay.sed $(TOP_BUILD)/$(CLOCK_STAGE).v > $(CLOCK_BAD)/top/$(CLOCK_STAGE).v
+	grep -q clock_column2_delay $(CLOCK_BAD)/top/$(CLOCK_STAGE).v
+	for spef in $(wildcard $(TOP_BUILD)/$(CLOCK_STAGE).spef $(TOP_BUILD)/$(CLOCK_STAGE)_SS.spef); do \
+	  ln -sf $(CURDIR)/$$spef $(CLOCK_BAD)/top/; done
+	status=0; \
+	$(CLOCK_ARRIVALS) CORNER=SS TOP_BUILD=$(CLOCK_BAD)/top OUTPUT=$(CLOCK_BAD) \
+	  $(FLAT_STA) scripts/clock_arrivals.tcl > $(CLOCK_BAD)/clock_arrivals.log 2>&1 || status=$$?; \
+	grep -h -E '^corner|clock_arrivals:' $(CLOCK_BAD)/clock_arrivals.log; \
+	if [ $$status -eq 0 ] || ! grep -q 'arrivals spread over' $(CLOCK_BAD)/clock_arrivals.log; then \
+	  echo "the clock arrival check gave exit $$status on its bad case, a failed spread was expected"; exit 1; fi
