@@ -1,6 +1,11 @@
 include = "signoff/voq_top.limits.toml"
 design = "designs/voq_top.json"
 
+# The constraint audit searches from each input bit on its own, twice, at up
+# to a second a search on the routed top, so the audit of one mode takes
+# about two hours against the default time-out of one (runs/top_audit_1.rst).
+patience = 4
+
 [vars]
 layout = "build/top"
 
