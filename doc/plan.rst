@@ -1072,55 +1072,68 @@ Power grid and bumps
 The drops of the two levels add, so the IR limit is shared between them. The limit is
 3% per rail at 1.25 times full-load power, and since the drop is linear in the current,
 that is 3% / 1.25 = 2.4% at the workload's power. It is shared as 2.0% at the top and
-0.4% in the slice, 12.6 mV and 2.5 mV at 0.63 V. The top takes the larger share because
-each bump serves about 7 mW. The always-on rail is also analysed with ``VDD_SW`` off.
+0.4% in the slice, 12.6 mV and 2.5 mV at 0.63 V. The always-on rail is also analysed
+with ``VDD_SW`` off.
 
-Bumps sit on a 50 um grid, power and ground alternating, 26 columns by 5 rows, 130 sites
-with 65 of them ``VSS``. The grid is centred on the die in y, so each slice row has two
-bump rows over it and the middle row lies over the channel. The east column stands over
-the east end, which holds most of the top's own logic, so that the end has ``VDD`` bumps
-over the north row as well. Power sites over slices 4 to 7 are ``VDD_SW`` and all
-others ``VDD``, with one exception. The north strip has no ``VDD`` bump of its own, the
-nearest being over the channel about 130 um away, and a strap fed from the die's ends
-would drop about 15%. So in the northmost row the power site nearest each of the three
-gaps between switched slices is ``VDD`` and feeds the strip's two M8 ``VDD`` straps
-through a short M9 run. Taken at the gaps, these feeds cost each switched slice at most
-one ``VDD_SW`` bump at its edge. The die then has 43 ``VDD`` and 22 ``VDD_SW`` bumps.
-
-M7 lands on the slices' M6 pins, and M8 and M9 carry a mesh of 1.6 um straps at a 6 um
-pitch, with feed points under every bump. ``VDD_SW`` straps cover only the north row.
-Inside the slice the M5 and M6 straps stand at 1.8 um and 2.7 um, which brought the
-register files' drop from 11.9 mV down to 1.7 mV (``runs/slice_grid_1.rst``).
-
-.. list-table:: Power for IR (estimate)
+.. list-table:: Power for IR
    :header-rows: 1
-   :widths: 40 20 40
+   :widths: 34 14 52
 
    * - Item
      - Power
      - Source
-   * - Macros of one slice
+   * - Memories of one slice
      - 45 mW
-     - 8 x 4 + 9 x 1 + 2 x 2 mW, the specification's figures for macros accessed every
+     - 8 x 4 + 2 x 2 + 9 x 1 mW, the specification's figures for macros accessed every
        cycle
-   * - Standard cells of one slice at full load
-     - about 11 mW
-     - Estimate
+   * - Standard cells of one slice
+     - 11.14 mW
+     - The slice's sign-off at SS on the workload (``runs/slice_signoff_2.rst``), 106.96
+       mW less 95.83 mW of the memories' Liberty power
+   * - One slice at the top
+     - 56.14 mW
+     - The sum, set as ``macro_mw.voq_slice`` in ``signoff/voq_top.toml``, which the
+       top's own drop check reads too
    * - The top's own cells
-     - 12.1 mW
-     - Default activity of the timing session (``runs/top_ir_1.rst``)
-   * - One bump
-     - about 7 mW
-     - One bump per rail per 5,000 um2
+     - 14.2 mW
+     - The top's sign-off at SS on the workload (``runs/top_signoff_1.rst``)
 
-The first IR run of the top grid on the placed die gave the drops below
-(``runs/top_ir_1.rst``, map ``runs/top_ir_1.png``). They are estimates, since the
-slices' power is the estimate above, the top's comes from default activity rather than
-the workload, and the analysis took 0.336 and 0.356 ohm a square for M8 and M9 where
-sign-off takes 0.401. The slice's drops are from its sign-off on the routed slice at the
-workload's activity (``runs/slice_signoff_1.rst``), and are within its 0.4% share.
+The specification gives the memories' power for IR, and its figures replace the 96 mW a
+slice that the memories' typical-only Liberty views give, so every figure here is an
+estimate. The slice's cell figure is the average over the whole workload run, idle
+window included.
 
-.. list-table:: Static IR drop (estimates)
+Bumps sit on a 50 um grid, power and ground alternating, centred on the die: 27 columns
+by 6 rows, 162 sites, 81 of them ``VSS``. The outer columns stand over the two ends, the
+outer rows over the two strips, and each slice row has two bump rows over it. A power
+bump whose 16 um pad lies over the north row, within its ends, is ``VDD_SW``, and every
+other power bump is ``VDD``, so the ends have ``VDD`` bumps over both rows. The outer
+row over the north strip would otherwise give ``VDD`` twice the bumps of ``VDD_SW`` for
+about the same load, so its pads feed the north row from its edge. The exception is the
+pad nearest each of the three gaps between switched slices, which is ``VDD`` and feeds
+the strip's two 2 um M8 ``VDD`` straps through a short M9 run. The die has 46 ``VDD``,
+35 ``VDD_SW`` and 81 ``VSS`` bumps, about 5.2, 6.4 and 5.7 mW a bump.
+
+M7 lands on the slices' M6 pins and on the cells' M6 straps. Its 0.544 um straps come in
+a power and a ground pair every 10.8 um, and over the slice rows a second pair in
+between, because a slice's M6 pins are only 0.288 um wide and carry its current along
+to the nearest M7 strap. The channel, strips and ends keep that half of M7 for signals.
+M8 and M9 carry a mesh of 2 um straps at a 6 um pitch, the widest that the 1 um spacing
+of wide metal allows, and M8 allows no wider strap. ``VDD_SW`` straps cover only the
+north row. Every crossing of one net has a via array, with cuts at a 0.078 um pitch on
+V6 and V7 and 0.114 um on V8. Each bump is a pin on the M9 straps of its net under its
+pad, and both sign-off and the project's check feed the grid there. Inside the slice the
+M5 and M6 straps stand at 1.8 um and 2.7 um, which brought the register files' drop from
+11.9 mV down to 1.7 mV (``runs/slice_grid_1.rst``).
+
+Sign-off draws a slice's whole current from its pins where they cross the slice's centre
+line, as its current files show. The M7 straps and bumps nearest that line therefore set
+a slice's figure, and the slices differ by up to 8 mV on one grid
+(``runs/top_ir_3.rst``). The project's check reads up to 8 mV lower on the slices. The
+figures below are sign-off's, except the one with ``VDD_SW`` off, which sign-off does
+not analyse.
+
+.. list-table:: Static IR drop at the top, routed, slices at 56.14 mW
    :header-rows: 1
    :widths: 28 14 14 14 30
 
@@ -1130,25 +1143,25 @@ workload's activity (``runs/slice_signoff_1.rst``), and are within its 0.4% shar
      - Limit
      - Where
    * - Top ``VDD``
-     - 10.48 mV
-     - 1.66%
+     - 11.2 mV
+     - 1.78%
      - 2.0%
-     - East end, south corner
-   * - Top ``VDD``, north strip
-     - 5.61 mV
-     - 0.89%
-     - 2.0%
-     - Strip
+     - ``u_slice1``
    * - Top ``VDD_SW``
-     - 9.93 mV
-     - 1.58%
+     - 12.3 mV
+     - 1.95%
      - 2.0%
-     - ``u_slice4``
+     - ``u_slice5``
+   * - Top ``VSS``
+     - 12.4 mV
+     - 1.98%
+     - 2.0%
+     - ``u_slice7``
    * - Top ``VDD`` with ``VDD_SW`` off
-     - 10.48 mV
-     - 1.66%
+     - 6.35 mV
+     - 1.01%
      - 2.0%
-     - East end, south corner
+     - East end over the north row (project's check)
    * - Slice ``VDD``
      - 2.31 mV
      - 0.37%

@@ -5,10 +5,11 @@ read_db $::env(BUILD)/$stage.odb
 read_sdc $::env(SDC)
 source $platform/setRC.tcl
 
-# The kit gives M8 and M9 no resistance, which stops the analysis. These are
-# the extraction rules' values.
-set_layer_rc -layer M8 -resistance 8.4e-3
-set_layer_rc -layer M9 -resistance 8.9e-3
+# The kit gives M8 and M9 no resistance, which stops the analysis. Sign-off
+# takes 0.4 ohm a square for both, above the extraction rules' 0.336 and
+# 0.356, so that value (per um of a 0.04 um wire) is used here.
+set_layer_rc -layer M8 -resistance 1.0e-2
+set_layer_rc -layer M9 -resistance 1.0e-2
 estimate_parasitics -placement
 
 set block [ord::get_db_block]
@@ -19,14 +20,23 @@ foreach net {VDD VDD_SW} {
 }
 set_pdnsim_net_voltage -net VSS -voltage 0
 
-# Each slice draws its full load: its macros at one access a cycle (8 x 4 +
-# 9 x 1 + 2 x 2 mW) and the 14.3 mW of cells that the routed slice's workload
-# window gives at SS. The limit of 2.0% counts at this power, since 3% at 1.25
-# times full load is 2.4% at full load, of which the slice has 0.4%. The top's
-# cells draw what the timing session gives them at its default activity. In
+# Each slice draws the power that the top's sign-off gives it, read from its
+# configuration so that both analyses count the same load. The top's cells
+# draw what the timing session gives them at its default activity. In
 # func_sw_off, slices 4 to 7 draw nothing and their clamps are held by case
 # analysis.
-set slice_power [expr {0.045 + 0.0143}]
+set config [open signoff/voq_top.toml]
+set slice_power {}
+while {[gets $config line] >= 0} {
+  if {[regexp {^macro_mw\.voq_slice\s*=\s*([0-9.]+)} $line -> milliwatts]} {
+    set slice_power [expr {$milliwatts / 1000.0}]
+  }
+}
+close $config
+if {$slice_power eq ""} {
+  error "ir: signoff/voq_top.toml gives no macro_mw.voq_slice"
+}
+puts [format "ir: each slice draws %.2f mW" [expr {$slice_power * 1e3}]]
 foreach inst [$block getInsts] {
   if {[regexp {^u_slice(\d)$} [$inst getName] -> index]} {
     set power [expr {$mode eq "func_sw_off" && $index >= 4 ? 0.0 : $slice_power}]

@@ -55,36 +55,35 @@ set die_width [microns [$die xMax]]
 set die_height [microns [$die yMax]]
 
 # bump map
-# Bumps sit on a 50 um grid, power and ground alternating, centred on the die
-# in y. The east column stands over the east end, whose units draw most of
-# the top's own power and have no VDD bump over the north row otherwise.
-# Power bumps over the north row are VDD_SW, except in the northmost row the
-# one nearest each gap between switched slices, which is VDD and feeds the
-# north strip through a short M9 run to the strip's wide M8 straps; the
-# nearest other VDD bumps are over the south row. Taken at the gaps, these
-# cost each slice at most one VDD_SW bump at its edge.
+# Bumps sit on a 50 um grid, power and ground alternating, centred on the
+# die, so that the outer columns stand over the two ends and the outer rows
+# over the two strips. A power bump whose pad lies over the north row, and
+# within its ends, is VDD_SW, and every other one VDD, so the ends get VDD
+# bumps of their own. The outer row over the north strip would otherwise give
+# VDD twice the bumps of VDD_SW for the same load, so its pads feed the north
+# row from its edge, except the one nearest each gap between switched slices,
+# which is VDD and feeds the strip's wide M8 straps through a short M9 run.
 set bump_pitch 50.0
 set bump_size 16.0
-set bump_right [expr {($switched_right + $core_right) / 2}]
-set columns [expr {int(floor(($bump_right - $bump_size / 2) / $bump_pitch)) + 1}]
-set rows [expr {int(floor($die_height / $bump_pitch))}]
-set bump_left [expr {$bump_right - ($columns - 1) * $bump_pitch}]
+set half_pad [expr {$bump_size / 2}]
+set columns [expr {int(floor(($die_width - $bump_size) / $bump_pitch)) + 1}]
+set rows [expr {int(floor(($die_height - $bump_size) / $bump_pitch)) + 1}]
+set bump_left [expr {($die_width - ($columns - 1) * $bump_pitch) / 2}]
 set bump_bottom [expr {($die_height - ($rows - 1) * $bump_pitch) / 2}]
-set gaps {}
-foreach {left right} {4 5 5 6 6 7} {
-  lappend gaps [expr {([[dict get $slice_boxes $left] xMax] + [[dict get $slice_boxes $right] xMin]) / 2.0 / $dbu}]
-}
+
 set strip_feeds {}
-foreach gap $gaps {
+foreach {left right} {4 5 5 6 6 7} {
+  set gap [expr {([[dict get $slice_boxes $left] xMax] + [[dict get $slice_boxes $right] xMin]) / 2.0 / $dbu}]
   set nearest {}
-  for {set column 0} {$column < $columns} {incr column} {
+  for {set column [expr {($rows - 1) % 2}]} {$column < $columns} {incr column 2} {
     set x [expr {$bump_left + $column * $bump_pitch}]
-    if {($rows - 1 + $column) % 2 == 0 && ($nearest eq "" || abs($x - $gap) < abs($nearest - $gap))} {
+    if {$nearest eq "" || abs($x - $gap) < abs($nearest - $gap)} {
       set nearest $x
     }
   }
   lappend strip_feeds $nearest
 }
+
 set bumps {}
 for {set row 0} {$row < $rows} {incr row} {
   for {set column 0} {$column < $columns} {incr column} {
@@ -92,11 +91,10 @@ for {set row 0} {$row < $rows} {incr row} {
     set y [expr {$bump_bottom + $row * $bump_pitch}]
     if {($row + $column) % 2} {
       set net VSS
-    } elseif {$y > $switched_bottom && $y < $switched_top && $x > $switched_left && $x < $switched_right} {
+    } elseif {$y + $half_pad > $switched_bottom && $y - $half_pad < $switched_top
+              && $x - $half_pad > $switched_left && $x + $half_pad < $switched_right
+              && !($row == $rows - 1 && $x in $strip_feeds)} {
       set net VDD_SW
-      if {$row == $rows - 1 && $x in $strip_feeds} {
-        set net VDD
-      }
     } else {
       set net VDD
     }
@@ -107,11 +105,12 @@ for {set row 0} {$row < $rows} {incr row} {
 # strap patterns above M6
 # Each layer carries a power and a ground strap in every pitch. M7 lands on the
 # slices' M6 pins and the cells' M6 straps; M8 and M9 form the mesh under the
-# bumps. M8 is limited to 2 um a strap, so the north strip gets two VDD straps
-# and one VSS strap of its own instead of the mesh pattern.
+# bumps. M8 and M9 straps are 2 um wide with the 1 um spacing that wide metal
+# needs; M8 allows no more, so the north strip gets two VDD straps and one VSS
+# strap of its own instead of the mesh pattern.
 set m7 {width 0.544 pitch 10.8 offset 2.7}
-set m8 {width 1.6 pitch 6.0 offset 1.0}
-set m9 {width 1.6 pitch 6.0 offset 1.0}
+set m8 {width 2.0 pitch 6.0 offset 1.0}
+set m9 {width 2.0 pitch 6.0 offset 1.0}
 set split_gap 2.0
 set strip_straps [list \
   VDD [expr {$die_height - 0.5 - 2.0}] 2.0 \
@@ -134,8 +133,8 @@ proc strap {net layer x0 y0 x1 y1} {
 
 # Vertical power straps are cut where they enter or leave the north row, and
 # those that would meet no VDD_SW strap of M8 stay VDD. A strap under a VDD
-# bump of the northmost row stays VDD from below that bump to the top, over
-# the switched slices, which it does not touch.
+# bump over the north row stays VDD from below that bump to the top, over the
+# switched slices, which it does not touch.
 proc vertical_power {layer x0 x1 feeds} {
   global core_bottom core_top switched_left switched_right switched_bottom switched_top split_gap
   if {$x0 < $switched_left + $split_gap / 2 || $x1 > $switched_right - $split_gap / 2} {
@@ -175,13 +174,33 @@ foreach bump $bumps {
   }
 }
 
-foreach {layer pattern} [list M7 $m7 M9 $m9] {
-  dict with pattern {
-    for {set x [expr {$core_left + $offset}]} {$x + $pitch / 2 + $width < $core_right} {set x [expr {$x + $pitch}]} {
-      vertical_power $layer $x [expr {$x + $width}] [expr {$layer eq "M9" ? $feeds : {}}]
-      set ground [expr {$x + $pitch / 2}]
-      strap VSS $layer $ground $core_bottom [expr {$ground + $width}] $core_top
+dict with m9 {
+  for {set x [expr {$core_left + $offset}]} {$x + $pitch / 2 + $width < $core_right} {set x [expr {$x + $pitch}]} {
+    vertical_power M9 $x [expr {$x + $width}] $feeds
+    set ground [expr {$x + $pitch / 2}]
+    strap VSS M9 $ground $core_bottom [expr {$ground + $width}] $core_top
+  }
+}
+
+# A slice's M6 pins are 0.288 um wide, so over the slice rows M7 gets a second
+# pair of straps in every pitch, to keep the run along a pin short. The
+# channel, strips and ends keep that half of M7 for signals.
+set south_bottom [microns [[dict get $slice_boxes 0] yMin]]
+set south_top [microns [[dict get $slice_boxes 0] yMax]]
+dict with m7 {
+  set quarter [expr {$pitch / 4}]
+  for {set x [expr {$core_left + $offset}]} {$x + $quarter + $width < $core_right} {set x [expr {$x + $pitch}]} {
+    vertical_power M7 $x [expr {$x + $width}] {}
+    strap VSS M7 [expr {$x + $quarter}] $core_bottom [expr {$x + $quarter + $width}] $core_top
+    set inner [expr {$x + 2 * $quarter}]
+    if {$inner < $switched_left + $split_gap / 2 || $inner + 3 * $quarter > $switched_right - $split_gap / 2} {
+      continue
     }
+    set ground [expr {$inner + $quarter}]
+    strap VDD M7 $inner $south_bottom [expr {$inner + $width}] $south_top
+    strap VSS M7 $ground $south_bottom [expr {$ground + $width}] $south_top
+    strap VDD_SW M7 $inner [expr {$switched_bottom + $split_gap / 2}] [expr {$inner + $width}] [expr {$switched_top - $split_gap / 2}]
+    strap VSS M7 $ground $switched_bottom [expr {$ground + $width}] $switched_top
   }
 }
 
@@ -205,7 +224,9 @@ add_pdn_connect -grid mesh -layers {M7 M8} -cut_pitch 0.078
 add_pdn_connect -grid mesh -layers {M8 M9} -cut_pitch 0.114
 pdngen
 
-# bumps as M9 pins on the straps of their net under the bump
+# bumps as M9 pins on the straps of their net under the pad
+# Sign-off feeds each net over these pins, so a bump is its whole pad on the
+# straps rather than a point.
 set ports {}
 foreach net {VDD VDD_SW VSS} {
   set port [odb::dbBTerm_create [$block findNet $net] $net]
@@ -215,7 +236,6 @@ foreach net {VDD VDD_SW VSS} {
 }
 set map [open $::env(BUILD)/bumps.csv w]
 puts $map "net,x,y,size"
-set feed_points {}
 foreach bump $bumps {
   lassign $bump net x y
   puts $map "$net,$x,$y,$bump_size"
@@ -234,19 +254,10 @@ foreach bump $bumps {
     set top [expr {min([$box yMax], $y + $half)}]
     if {$left < $right && $bottom < $top} {
       odb::dbBox_create $pin [$tech findLayer M9] $left $bottom $right $top
-      dict lappend feed_points $net [format {["M9", %.3f, %.3f]} [microns [expr {($left + $right) / 2}]] [microns $y]]
     }
   }
 }
 close $map
-
-# the same feed points for the sign-off's drop analysis
-set sources [open $::env(BUILD)/power_sources.toml w]
-puts $sources {[power]}
-dict for {net points} $feed_points {
-  puts $sources "sources.$net = \[[join $points {, }]\]"
-}
-close $sources
 
 foreach net {VDD VDD_SW VSS} {
   check_power_grid -net $net
