@@ -5,7 +5,8 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in it and had only
 the requirements and the plan. Each finding below came with a failing case, and the plan
 was changed for it. Rows R1 to R16 are from that review and S1 to S4 from a second review
-of the changed plan. Slice bench runs are ``voq_slice_tb +test=NAME`` and top bench runs
+of the changed plan. Rows D1 to D8 are from the review of the registered stages on the
+die-crossing paths (L10), which had only the requirements and the changed plan. Slice bench runs are ``voq_slice_tb +test=NAME`` and top bench runs
 ``voq_top_tb +test=NAME``. The message and pipeline models are run by ``make model``. A
 model named with a seeded fault fails with that value of ``FAULT`` and passes without it,
 and the models document gives each trace.
@@ -340,23 +341,80 @@ gave the findings below. They changed the specification and were reviewed in the
        routed top they miss by up to 301 ps (lanes of slice 4) and 209 ps (its grants):
        the slice's clock to output takes 397 ps and the wire 1.1 ns.
      - Serious
-     - Open. A stage on the lanes and grants of the far slices adds a cycle to the
-       request-to-grant loop, so the deep threshold and the recent-grant window must
-       grow with it. That changes the specification and the slice, and the plan is
-       reviewed before it.
-     - Top routing (``runs/top_route_3.rst``), flat timing (``runs/flat_timing_1.rst``)
+     - Every die-crossing path takes a registered stage in the channel, with the same
+       latency for every slice. The request-to-grant loop grows from two to four cycles,
+       so a destination is deep from six cells and the recent-grant window covers five
+       cycles (plan, Request-to-grant loop). Reviewed before the RTL (D1 to D8).
+     - Top ``back_to_back``, ``in_flight``, ``all_pairs`` and ``workload``; the message
+       model with window and deep faults; top routing and flat timing
    * - L11
      - The top's gate-level runs fail from random starts: the data memory wrapper's
        assertion on a read and a write in one cycle fires in the first cycles, before
        the top's synchronous copies have put the slices into reset.
      - Minor
-     - Open. The assertion is to hold only while the slice is out of reset, and the
-       copies that reset the slices are to be cleared by the reset port at once, as the
-       reset tree is.
-     - Top sign-off (``runs/top_signoff_1.rst``)
+     - The assertion holds only while the slice is out of reset, and the copies that
+       reset the slices and hold their isolation are cleared by the reset port at once,
+       as the reset tree is.
+     - Gate-level runs of both levels from three random starts and all ones (sign-off)
    * - L12
      - The top's ``VDD`` drops 2.15% at the north half of the west end, against the top's
        2.0%, where the bump map gives the column's bumps to ``VDD_SW``.
      - Minor
      - Open. A ``VDD`` bump in that column or a wider ``VDD`` strap along the west end.
      - Drop check (``runs/top_checks_1.rst``)
+   * - D1
+     - The column answer stages have no reset. A column whose slices never answer keeps
+       the read data that its flops held at power-on, and the OR at the centre adds them
+       to every other slice's answer (an ``ID`` read returns 0x564F5133 for 0x564F5131).
+     - Serious
+     - A column passes its read data on only with one of its own ``cfg_done`` bits.
+     - Top ``registers`` and ``reads``; the reset check and gate-level runs from random
+       starts on the final netlists
+   * - D2
+     - ``isolate`` from the sequencer to the east end, the echo-wait flag to column 0's
+       ingress gates and the sequencer's controls to slice 7's copies still cross 1.1 to
+       1.3 mm in one cycle.
+     - Serious
+     - Each takes a stage at the die's centre. The clamps and the grant stop act from
+       s + 2, the clear of the request bits comes in s + 4, the ingress gate opens at
+       e + 3 and ``DRAIN`` lasts at least six cycles (interface).
+     - Top ``power_down``, ``supply_loss``, ``credit_reset``; top routing
+   * - D3
+     - The change was counted at about 670 flops, leaving out the window registers, the
+       reset branches and the isolation flop (about 800).
+     - Minor
+     - The plan counts 814 flops and the east end at 2,160 um2. Synthesis adds 684
+       registers.
+     - Top synthesis (``runs/runs.csv``)
+   * - D4
+     - The channel cuts leave out the ``CREDITS`` read, ``test_mode``, ``scan_en``, the
+       stop and wait flags and the east end's status, so the worst cut is undercounted.
+     - Minor
+     - The cuts are recounted. The worst, beside the centre stages, is 408 of 432 tracks
+       (94%).
+     - Top global and detailed routing
+   * - D5
+     - The AXI bound of 40 ``clk_ctrl`` cycles for a slice access holds only if a
+       grant-side read ends within 69 cycles, which the interface does not state.
+     - Minor
+     - The interface gives ``cfg_done`` of a grant-side read in cycle v + 5.
+     - Top ``reads``; slice ``registers``
+   * - D6
+     - The reset tree's table lists the top registers among the loads of ``west_rst_n``,
+       while a core reset alone leaves them unchanged.
+     - Minor
+     - The table names the core-side loads only.
+     - Top ``core_reset`` (registers read back after a core reset)
+   * - D7
+     - The plan gives 181 ps inside the slice for its inner-edge outputs and, elsewhere,
+       397 ps from the slice's clock pin to its lanes.
+     - Minor
+     - Budgets count from the mean arrival at the slice's registers. The 397 ps counts
+       from the clock pin and includes the slice's own tree.
+     - Slice sign-off (its port budgets unchanged)
+   * - D8
+     - The window in which a change of ``sts_ready`` leaves a slice access's outcome free
+       is given as "two cycles before the access", which no port shows.
+     - Minor
+     - The interface counts it in ``clk_ctrl`` cycles from the AXI take.
+     - None: the outcome is free inside the window, so no test can judge it
