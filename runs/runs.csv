@@ -34,3 +34,4 @@ top_route_3b,voq_top,global route,,,,1553 nets over 1431 tracks into the east en
 top_route_3c,voq_top,final,-313.0,-604322,4.3,0,0,,86.0,,SS and FF extracted; layout mode; top-named cells in the east end (29.0 um); sign-off func -323.9 ps at u_slice4 lanes
 top_route_3d,voq_top,clock tree,,,-8876.0,,,,,,scan inputs as 9 and 8 cycle multicycle paths in the layout mode; hold checked 8 core periods late into clk_ctrl; stopped
 top_route_3e,voq_top,final,-246.7,-124087,8.3,0,0,,86.0,,SS and FF extracted; layout mode; scan inputs false in functional modes and bounded at 10 ns in layout; chain ends beside their ports; die 1323.088 x 268.92 um
+slice_route_10,voq_slice,final,21.3,0,5.7,0,0,,56.0,,SS and FF extracted; RTL b0bc978 (deep from six cells; memory assertion waits for reset); sign-off +50.5 ps (slice_signoff_3)

@@ -1,23 +1,27 @@
 name,figure,value
+voq_slice,bench_back_to_back_egress_cells_per_cycle,1
+voq_slice,bench_back_to_back_ingress_cells_per_cycle,1
 voq_slice,bench_egress_cells_per_cycle,1
 voq_slice,bench_grant_latency_cycles,6
+voq_slice,bench_grants_checked,3377
 voq_slice,bench_idle_end_ns,7540.9
 voq_slice,bench_idle_start_ns,6429.9
 voq_slice,bench_ingress_cells_per_cycle,1
+voq_slice,bench_queues_emptied_with_grants_in_flight,92
 voq_slice,bench_steady_end_ns,5435.6
 voq_slice,bench_steady_start_ns,991.6
-voq_slice,cell_area_um2,4970.39
+voq_slice,cell_area_um2,4980.12
 voq_slice,core_area_um2,36078.2
 voq_slice,die_area_um2,37002.9
 voq_slice,excepted_endpoints,0
 voq_slice,exceptions,2
-voq_slice,hold_slack_ns,0.008037
+voq_slice,hold_slack_ns,0.005662
 voq_slice,period_ns,1.111
-voq_slice,power_mw,106.964
-voq_slice,setup_slack_ns,0.033285
-voq_slice,synth_cells,28288
+voq_slice,power_mw,106.969
+voq_slice,setup_slack_ns,0.050521
+voq_slice,synth_cells,28516
 voq_slice,timed_endpoints,27964
-voq_slice,wire_length_um,440512
+voq_slice,wire_length_um,437880
 voq_top,bench_egress_cells_per_cycle,8
 voq_top,bench_ingress_cells_per_cycle,8
 voq_top,cell_area_um2,7978.95

@@ -16,7 +16,7 @@ gds = "$layout/final.gds"
 
 # Each slice draws its memories at the specification's power (8 x 4 + 2 x 2 +
 # 9 x 1 = 45 mW, every macro accessed every cycle) and its cells at the
-# 11.14 mW of its recorded run slice_signoff_2 (106.96 mW at SS on the
+# 11.14 mW of its recorded run slice_signoff_3 (106.97 mW at SS on the
 # workload, less 95.83 mW of the memories' Liberty power), 56.14 mW in all.
 [power]
 macro_mw.voq_slice = 56.14
