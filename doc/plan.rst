@@ -407,6 +407,9 @@ die, and these pass a stage at the die's centre as well.
    * - ``u_enable_copy``
      - ``pwr_sw_en``, two flops
      - West end
+   * - ``u_phase_stage``
+     - ``ctrl_phase`` for the credit read, two flops
+     - Channel, a third and two thirds of the way to the east end
 
 The copies of the slices' resets and isolation, the ingress gates and ``pwr_sw_en`` all
 follow the sequencer by two cycles, so the steps of a sequence keep their order at the
@@ -561,7 +564,9 @@ The uncertainty is 30 ps for setup (60 ps on ``clk_ctrl``) and 10 ps for hold.
 ``clk_ctrl`` edge, so an AXI master on ``clk_core`` can follow the slave's phase. The
 exception is the credit read at the east end. It is registered on ``clk_core`` but loads
 only in the cycles in which ``ctrl_phase`` is 1, so that ``clk_ctrl`` has loads at the
-west end alone. Its paths from the AXI slave's address and into the slave's read data
+west end alone. The phase reaches the east end through two stages, which give the same
+value once the divider toggles, and the east end's reset holds the load off in the two
+cycles after both domains leave reset, where the two differ. Its paths from the AXI slave's address and into the slave's read data
 are multicycle paths of one ``clk_ctrl`` period. An assertion beside the register checks
 the load rule that they rest on in every testbench run.
 ``pwr_sw_good`` is asynchronous and enters through a two-flop synchronizer. The resets
@@ -1213,6 +1218,10 @@ chains 0 to 7. The sequencer's
 isolation, clock-enable, reset and ``pwr_sw_en`` flops hold their value in test mode
 and are on no chain, so shifting can neither clamp chains 8 to 15 nor toggle the
 regulator.
+
+Every chain ends in a flop beside its ``scan_out`` pin at the west end, which takes the
+chain only while ``scan_en`` is 1 and 0 otherwise. In the functional modes its input is
+then constant, so no path runs from slice 3 or 7, 1.1 mm away, into it in one cycle.
 
 BIST
 ====

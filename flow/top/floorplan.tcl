@@ -51,6 +51,7 @@ set stage_table {
   u_control_stage             {}              west                  {0 1 2 3 4 5 6 7}  {rst_core_n}
   u_stop_stage                {}              west                  east               {}
   u_wait_stage                {}              east                  {0 1 2 3 4 5 6 7}  {ing_valid}
+  u_phase_stage               {}              west                  east               {}
 }
 
 proc plain_name {inst} {
@@ -279,7 +280,9 @@ proc end_x {end index} {
   if {[llength $places] == 0} {
     error "floorplan: no place found for the stage end $end"
   }
-  return $places
+  # a list of slices, told apart from a position, since one slice's index
+  # also reads as a number
+  return [list slices $places]
 }
 proc slice_pin_x {slice_list pins from_x} {
   global slices dbu
@@ -346,10 +349,10 @@ dict for {name stage} $stages {
   }
   set from_x [end_x [dict get $stage from] $index]
   set to_x [end_x [dict get $stage to] $index]
-  if {![string is double -strict $from_x]} {
-    set from_x [slice_pin_x $from_x $pins $to_x]
-  } elseif {![string is double -strict $to_x]} {
-    set to_x [slice_pin_x $to_x $pins $from_x]
+  if {[lindex $from_x 0] eq "slices"} {
+    set from_x [slice_pin_x [lindex $from_x 1] $pins $to_x]
+  } elseif {[lindex $to_x 0] eq "slices"} {
+    set to_x [slice_pin_x [lindex $to_x 1] $pins $from_x]
   }
   set count [dict size $ranks]
   foreach rank [lsort -integer [dict keys $ranks]] {

@@ -36,22 +36,36 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set order [linsert [lrange $order 0 end-1] end-1 $last]
   }
 
-  # placement buffered the way from slice 3 to the end flop, which the top's
-  # flops now take; its buffers go
+  # Placement buffered the way from slice 3 to the end flop's input gate,
+  # which loads the flop only in shift; the top's flops now take that way,
+  # and its buffers go.
   set source [[$slice findITerm "scan_out\[$chain\]"] getNet]
-  set capture [[dict get $ends $chain] findITerm D]
-  set net [$capture getNet]
-  $capture disconnect
-  while {$net ne $source} {
-    set driver [lindex [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0]
-    set buffer [$driver getInst]
-    if {![string match BUF* [[$buffer getMaster] getName]] || [llength [$net getITerms]] > 1} {
-      error "scan: the end flop of chain $chain is not fed by slice 3 through buffers"
+  set net $source
+  set buffers {}
+  while 1 {
+    set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+    set load [[lindex $loads 0] getInst]
+    if {[llength [lsort -unique [lmap iterm $loads { [$iterm getInst] getName }]]] != 1} {
+      error "scan: the way from slice 3 to the end flop of chain $chain branches on [$net getName]"
     }
-    set input [[$buffer findITerm A] getNet]
+    # the input gate may take the chain on more than one pin
+    set captures $loads
+    if {![string match BUF* [[$load getMaster] getName]]} {
+      break
+    }
+    lappend buffers $load
+    set net [[$load findITerm Y] getNet]
+  }
+  if {[[$load getMaster] isSequential] && [$load getName] ne [[dict get $ends $chain] getName]} {
+    error "scan: the way from slice 3 of chain $chain ends at the flop [$load getName], not at its end flop"
+  }
+  foreach capture $captures {
+    $capture disconnect
+  }
+  foreach buffer $buffers {
+    set output [[$buffer findITerm Y] getNet]
     odb::dbInst_destroy $buffer
-    odb::dbNet_destroy $net
-    set net $input
+    odb::dbNet_destroy $output
   }
   foreach inst $order {
     [$inst findITerm SI] connect $source
@@ -61,6 +75,8 @@ for {set chain 0} {$chain < $chains} {incr chain} {
       [$inst findITerm QN] connect $source
     }
   }
-  $capture connect $source
+  foreach capture $captures {
+    $capture connect $source
+  }
   puts "scan: chain $chain, [llength $order] flops of the top"
 }

@@ -218,6 +218,7 @@ module voq_top #(
   logic                shortfall_seen;
   logic [5:0]          credit_index;
   logic [11:0]         credit_value;
+  logic                phase_late;
 
   logic                register_write;
   logic [9:0]          register_address;
@@ -951,13 +952,14 @@ module voq_top #(
   // Scan chains run through the slices of each row; the top's own flops are
   // stitched in at layout. The chain ends come back from the east column, so
   // a flop beside the west pins ends each chain and is one bit of it. It
-  // loads only in shift, so the functional modes have no path from the east
-  // column's chain ends across the die.
+  // takes the chain only in shift and 0 otherwise, so in the functional modes
+  // its input is constant and no path runs from the east column's chain ends
+  // across the die.
   voq_top_stage #(.WIDTH(16)) u_scan_end (
     .clk   (clk_core),
     .rst_n (1'b1),
-    .hold  (~scan_en),
-    .d     ({chain[7], chain[3]}),
+    .hold  (1'b0),
+    .d     ({chain[7], chain[3]} & {16{scan_en}}),
     .q     (scan_out)
   );
 
@@ -1078,6 +1080,16 @@ module voq_top #(
     .waiting       (waiting)
   );
 
+  // the phase of clk_ctrl for the credit read at the east end, two stages
+  // over the die
+  voq_top_stage #(.WIDTH(1), .STAGES(2)) u_phase_stage (
+    .clk   (clk_core),
+    .rst_n (1'b1),
+    .hold  (1'b0),
+    .d     (ctrl_phase),
+    .q     (phase_late)
+  );
+
   // credits and grants
   voq_top_credits #(.DESTINATIONS(DESTINATIONS)) u_credits (
     .clk           (clk_core),
@@ -1097,6 +1109,7 @@ module voq_top #(
     .overflow      (credit_overflow),
     .shortfall     (credit_shortfall),
     .ctrl_phase    (ctrl_phase),
+    .phase_late    (phase_late),
     .read_index    (credit_index),
     .read_value    (credit_value)
   );

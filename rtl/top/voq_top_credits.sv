@@ -18,6 +18,7 @@ module voq_top_credits #(
   output logic                    overflow,
   output logic                    shortfall,
   input  logic                    ctrl_phase,
+  input  logic                    phase_late,
   input  logic [5:0]              read_index,
   output logic [11:0]             read_value
 );
@@ -219,10 +220,11 @@ module voq_top_credits #(
 
   // Register read, a debt reading as no credits. read_value is on clk_core and
   // loads only at the edges at which clk_ctrl rises, so that clk_ctrl has no
-  // load at this end. The phase comes from the west end and is registered here
-  // a cycle early, inverted, since it toggles. While both domains are in reset
-  // it stays 0, and the slave reads nothing then. The paths to and from the
-  // slave keep a whole clk_ctrl cycle as multicycle paths.
+  // load at this end. The phase comes from the west end two stages late, which
+  // is the same value once it toggles, and is registered here a cycle early,
+  // inverted. It only differs in the first two cycles after both domains leave
+  // reset, while this end's reset still holds read_edge at 0. The paths to and
+  // from the slave keep a whole clk_ctrl cycle as multicycle paths.
   logic [12:0] selected;
   logic        read_edge;
   logic        read_load;
@@ -235,7 +237,11 @@ module voq_top_credits #(
   end
 
   always_ff @(posedge clk) begin
-    read_edge <= ~ctrl_phase;
+    if (!rst_n) begin
+      read_edge <= 1'b0;
+    end else begin
+      read_edge <= ~phase_late;
+    end
   end
 
   // the gate passes every pulse in test mode
