@@ -70,20 +70,15 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=contention",
-      "+test=registers",
-      "+test=reads",
-      "+test=credit_reset",
-      "+test=core_reset",
-      "+test=ctrl_reset",
-      "+test=power_down",
-      "+test=refused",
+      "+test=contention,top_grant_window,top_deep_threshold",
+      "+test=registers,reads",
+      "+test=credit_reset,core_reset",
+      "+test=ctrl_reset,test_mode",
+      "+test=power_down,refused",
       "+test=power_up",
-      "+test=supply_loss",
-      "+test=test_mode",
-      "+test=back_to_back",
-      "+test=in_flight",
-      "+test=all_pairs"
+      "+test=supply_loss,top_supply_loss_lane_in_flight",
+      "+test=back_to_back,all_pairs",
+      "+test=in_flight"
     ]
   },
   "spec": "doc/interface.rst",

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # Builds the top testbench with Verilator and runs the runs listed in designs/voq_top.json.
-# Test names as arguments pick some of them (tb/run_top.sh workload power_up).
+# Test names as arguments pick the runs that hold them (tb/run_top.sh workload power_up).
 # BENCH_EDIT names a sed script that is applied to copies of the RTL first, and
 # BENCH_BUILD another build folder. A build that fails gives exit 2.
 set -euo pipefail
@@ -42,7 +42,7 @@ status=0
 total=0
 for run in "${runs[@]}"; do
   name=$(echo "$run" | sed 's/^+test=//; s/ +/,/g')
-  if [ $# -gt 0 ] && ! printf '%s\n' "$@" | grep -qx "${name%%,*}"; then
+  if [ $# -gt 0 ] && ! printf '%s\n' "$@" | grep -qxF -f <(tr , '\n' <<< "$name"); then
     continue
   fi
   log="$build/$name.log"

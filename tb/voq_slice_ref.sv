@@ -21,6 +21,7 @@ package voq_slice_ref_pkg;
 
   localparam int GRANT_LATENCY = 6;
   localparam int UPDATE_LATENCY = 2;
+  localparam int GRANT_SIDE_READ = 5;
   localparam int VISIBLE_AFTER = 2;
   localparam int DEFAULT_INCREMENT = 16;
 
@@ -28,11 +29,6 @@ package voq_slice_ref_pkg;
   localparam int LANE_LAG = 4;
   localparam int DEEP_COUNT = 6;
   localparam int GRANT_WINDOW = 5;
-
-  // the rule of the RTL without registered grant and request crossings, taken with +short_loop
-  localparam int SHORT_LANE_LAG = 2;
-  localparam int SHORT_DEEP_COUNT = 4;
-  localparam int SHORT_GRANT_WINDOW = 3;
 
   typedef enum logic [1:0] {
     FLOW_IDLE,

@@ -165,6 +165,7 @@ module voq_slice_tb;
 
   bit cfg_busy = 0;
   longint cfg_issue = 0;
+  bit cfg_met_grant = 0;
   bit cfg_is_write = 0;
   int cfg_held_address = 0;
   logic [31:0] cfg_held_data = 0;
@@ -181,10 +182,6 @@ module voq_slice_tb;
   bit port_stall_used = 0;
   int port_stalls = 0;
   longint last_dropped = -100;
-
-  int lane_lag = LANE_LAG;
-  int deep_count = DEEP_COUNT;
-  int grant_window = GRANT_WINDOW;
 
   bit seen_any[64];
   bit seen_deep[64];
@@ -256,12 +253,12 @@ module voq_slice_tb;
 
   // grant rule on the top's view
   function automatic bit legal(int d);
-    return seen_any[d] && (seen_deep[d] || cycle - issued_at[d] > grant_window);
+    return seen_any[d] && (seen_deep[d] || cycle - issued_at[d] > GRANT_WINDOW);
   endfunction
 
   function automatic void apply_lanes();
     lane_update_t update;
-    while (lane_history.size() > 0 && lane_history[0].cycle <= cycle - lane_lag) begin
+    while (lane_history.size() > 0 && lane_history[0].cycle <= cycle - LANE_LAG) begin
       update = lane_history.pop_front();
       seen_any[update.dest] = update.any;
       seen_deep[update.dest] = update.deep;
@@ -272,7 +269,7 @@ module voq_slice_tb;
   function automatic void check_grant_rule();
     lane_update_t update;
     int d;
-    while (rule_lanes.size() > 0 && rule_lanes[0].cycle <= cycle - lane_lag) begin
+    while (rule_lanes.size() > 0 && rule_lanes[0].cycle <= cycle - LANE_LAG) begin
       update = rule_lanes.pop_front();
       rule_any[update.dest] = update.any;
       rule_deep[update.dest] = update.deep;
@@ -282,8 +279,8 @@ module voq_slice_tb;
       grants_checked++;
       if (!rule_any[d])
         fail($sformatf("grant to destination %0d with no request in lane updates up to cycle %0d", d,
-                       cycle - lane_lag));
-      else if (!rule_deep[d] && cycle - rule_grant[d] <= grant_window)
+                       cycle - LANE_LAG));
+      else if (!rule_deep[d] && cycle - rule_grant[d] <= GRANT_WINDOW)
         fail($sformatf("grant to shallow destination %0d %0d cycles after the last", d, cycle - rule_grant[d]));
       rule_grant[d] = cycle;
     end
@@ -380,7 +377,7 @@ module voq_slice_tb;
     count = model.count[d];
     if (req_dest[6 * lane +: 6] != 6'(d))
       fail($sformatf("lane %0d names destination %0d, expected %0d", lane, req_dest[6 * lane +: 6], d));
-    else if (req_any[lane] != (count != 0) || req_deep[lane] != (count >= deep_count))
+    else if (req_any[lane] != (count != 0) || req_deep[lane] != (count >= DEEP_COUNT))
       fail($sformatf("lane %0d destination %0d any %b deep %b, count %0d", lane, d, req_any[lane],
                      req_deep[lane], count));
   endfunction
@@ -525,6 +522,11 @@ module voq_slice_tb;
           apply_write(cfg_held_address, cfg_held_data);
         end else begin
           check_read(cfg_held_address, cfg_rdata);
+          if (cfg_held_address >= ADDR_FLOW_INCREMENT && cfg_held_address < ADDR_FLOW_ENQ_STATE
+              && cfg_held_address % 'h100 < FLOWS && cfg_phase == PHASE_READY && phase == PHASE_READY
+              && !cfg_met_grant && cycle != cfg_issue + GRANT_SIDE_READ)
+            fail($sformatf("grant-side read of %h done %0d cycles after cfg_valid, expected %0d", cfg_held_address,
+                           cycle - cfg_issue, GRANT_SIDE_READ));
         end
         cfg_busy = 0;
         cfg_result = cfg_rdata;
@@ -760,6 +762,7 @@ module voq_slice_tb;
           fail("bench issued a second register request");
         cfg_busy = 1;
         cfg_issue = cycle;
+        cfg_met_grant = gnt_valid;
         cfg_is_write = cfg_write;
         cfg_held_address = cfg_addr;
         cfg_held_data = cfg_wdata;
@@ -1196,9 +1199,9 @@ module voq_slice_tb;
     drain();
 
     // one flow, one cell in and one out every cycle for 1,000 cycles
-    send(20, deep_count + lane_lag + 4);
+    send(20, DEEP_COUNT + LANE_LAG + 4);
     wait_sent();
-    wait_reported(5, deep_count + lane_lag + 4);
+    wait_reported(5, DEEP_COUNT + LANE_LAG + 4);
     grant_mask = '{default: 0};
     grant_mask[5] = 1;
     for (int step = 0; step < 1100; step++) begin
@@ -1259,12 +1262,12 @@ module voq_slice_tb;
     for (int step = 0; step < 3000; step++) begin
       if (ing_queue.size() == 0 && below(3) == 0) begin
         d = below(6);
-        send(4 * d + below(4), 1 + below(deep_count + 4));
+        send(4 * d + below(4), 1 + below(DEEP_COUNT + 4));
       end
       @(checked);
       for (; next_served < served_log.size(); next_served++) begin
         d = served_log[next_served].dest;
-        if (model.visible_cells(d) == 0 && served_log[next_served].cycle - previous[d] <= lane_lag + UPDATE_LATENCY)
+        if (model.visible_cells(d) == 0 && served_log[next_served].cycle - previous[d] <= LANE_LAG + UPDATE_LATENCY)
           dry++;
         previous[d] = served_log[next_served].cycle;
       end
@@ -1993,11 +1996,6 @@ module voq_slice_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("bist_index=%d", bist_index));
     trace = $test$plusargs("trace");
-    if ($test$plusargs("short_loop")) begin
-      lane_lag = SHORT_LANE_LAG;
-      deep_count = SHORT_DEEP_COUNT;
-      grant_window = SHORT_GRANT_WINDOW;
-    end
     random_state ^= 64'(seed) * 64'h2545_F491_4F6C_DD1D;
     if (test_name == "wrap" || test_name == "bist" || test_name == "bist_fault")
       max_cycles = 100000;

@@ -6,7 +6,8 @@ class voq_top_ref;
   localparam int CREDIT_MAX = 4095;
   localparam int GRANT_TO_EGRESS = 6;
   localparam int VISIBLE_AFTER = 2;
-  localparam int CREDIT_TO_EGRESS = 9;
+  localparam int CREDIT_TO_GRANT = 4;
+  localparam int CREDIT_TO_EGRESS = CREDIT_TO_GRANT + GRANT_TO_EGRESS;
 
   // cells held, oldest first
   int unsigned cell_seq  [SLICES][FLOWS][$];
@@ -154,7 +155,7 @@ class voq_top_ref;
       held[d] += n;
   endfunction
 
-  // credits sampled in cycle r may serve a grant whose egress is in r + 9 or later
+  // credits sampled in cycle r may serve a grant whose egress is in r + 10 or later
   function void apply_credits(longint c);
     while (word_time.size() != 0 && word_time[0] <= c - CREDIT_TO_EGRESS) begin
       add_credits(word_dest[0], word_count[0]);

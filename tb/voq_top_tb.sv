@@ -6,8 +6,20 @@ module voq_top_tb;
   localparam int FLOWS_USED = 4 * DESTINATIONS;
   localparam logic [63:0] MARKER = 64'h7F00_0000_0000_0000;
   localparam int MARKER_PERIOD = 1024;
+  // the internal core reset ends on the fifth edge after rst_core_n rises, and the marker follows within four cycles
+  localparam int MARKER_DEADLINE = 8;
+  localparam int GATE_AFTER_ECHO = 3;
+  localparam int ISOLATION_AFTER_LOSS = 5;
   localparam logic [1:0] OKAY = 2'b00;
   localparam logic [1:0] SLVERR = 2'b10;
+
+  // grant rule and slice latencies
+  localparam int LANE_LAG = 4;
+  localparam int GRANT_WINDOW = 5;
+  localparam int DEEP_COUNT = 6;
+  localparam int GRANT_TO_EGRESS = 6;
+  localparam int LANE_0_EARLIEST = 2;
+  localparam int LANE_0_LATEST = 6;
 
   // top registers
   localparam logic [15:0] TOP_ID = 16'h0000;
@@ -264,6 +276,8 @@ module voq_top_tb;
   bit [1:0] waiting_number = 0;
   bit [3:0] slice_error [SLICES];
   bit     echo_wait = 1;
+  longint echo_cycle = -100;
+  bit     ready_at_open [SLICES];
   longint last_marker = -1;
   int     markers_seen = 0;
   logic [63:0] tx_expect [4];
@@ -495,7 +509,7 @@ module voq_top_tb;
       loss_active = 1;
       loss_start = cycle;
     end
-    if (loss_active && cycle == loss_start + 5) begin
+    if (loss_active && cycle == loss_start + ISOLATION_AFTER_LOSS) begin
       model.supply_loss(cycle);
       sw_closed = 1;
       sw_isolated = 1;
@@ -503,10 +517,11 @@ module voq_top_tb;
       down_pending = 0;
       power_up_due = 0;
     end
-    if (loss_active && cycle >= loss_start + 6) begin
+    if (loss_active && cycle >= loss_start + ISOLATION_AFTER_LOSS) begin
       if (pwr_sw_en !== 1'b0)
-        fail("pwr_sw_en still high 6 cycles after power good fell");
-      loss_active = 0;
+        fail($sformatf("pwr_sw_en still high %0d cycles after power good fell", cycle - loss_start));
+      if (cycle > loss_start + ISOLATION_AFTER_LOSS)
+        loss_active = 0;
     end
 
     // earliest end of a power-up
@@ -532,7 +547,7 @@ module voq_top_tb;
       else if (egr_valid[s]) begin
         if (core_flushed && !core_up)
           fail($sformatf("egress on slice %0d during core reset", s));
-        if (s >= 4 && sw_isolated && !loss_active)
+        if (s >= 4 && sw_isolated && !(loss_active && cycle < loss_start + ISOLATION_AFTER_LOSS))
           fail($sformatf("egress on isolated slice %0d", s));
         if (!known(egr_flow[s]))
           fail($sformatf("egr%0d_flow unknown", s));
@@ -565,6 +580,11 @@ module voq_top_tb;
       if (!known(ing_ready[s]))
         fail($sformatf("ing%0d_ready unknown", s));
       ready_seen[s] = ing_ready[s] === 1'b1;
+      if (core_up && ing_ready[s] === 1'b1 && (echo_wait || cycle < echo_cycle + GATE_AFTER_ECHO))
+        fail($sformatf("ing%0d_ready 1 %s", s, echo_wait ? "while waiting for the echo"
+                       : $sformatf("%0d cycles after the echo", cycle - echo_cycle)));
+      if (cycle == echo_cycle + GATE_AFTER_ECHO)
+        ready_at_open[s] = ing_ready[s] === 1'b1;
       transfer = ing_valid[s] && ing_ready[s] === 1'b1;
       if (transfer) begin
         if (!core_up)
@@ -600,8 +620,8 @@ module voq_top_tb;
           if ((sch_tx_data & ~64'h3) == MARKER)
             marker_number = sch_tx_data[1:0];
         end
-        if (cycle > core_rise + 7)
-          fail($sformatf("marker %0d cycles after the reset ended", cycle - core_rise));
+        if (cycle > core_rise + MARKER_DEADLINE)
+          fail($sformatf("marker in cycle %0d after rst_core_n rose, expected by %0d", cycle - core_rise, MARKER_DEADLINE));
         marker_due = 0;
         last_marker = cycle;
         markers_seen++;
@@ -610,7 +630,7 @@ module voq_top_tb;
         marker_number++;
       end else if (sch_tx_data != '0)
         fail($sformatf("sch_tx_data %h while not valid", sch_tx_data));
-      else if (cycle > core_rise + 7) begin
+      else if (cycle > core_rise + MARKER_DEADLINE) begin
         fail("no reset marker after core reset");
         marker_due = 0;
       end
@@ -631,7 +651,10 @@ module voq_top_tb;
     if (core_up && cycle > core_rise + 1) begin
       if (echo_wait && sch_rx_valid && ((sch_rx_data[31:30] == 2'b11 && sch_rx_data[1:0] == waiting_number)
                                         || (sch_rx_data[63:62] == 2'b11 && sch_rx_data[33:32] == waiting_number)))
+      begin
         echo_wait = 0;
+        echo_cycle = cycle;
+      end
       model.credit_word(cycle, sch_rx_valid, sch_rx_data);
     end
 
@@ -670,6 +693,93 @@ module voq_top_tb;
       $finish;
     end
     cycle <= cycle + 1;
+  end
+
+  // Grant rule, judged at the ports. A slice sends a granted cell exactly
+  // six cycles after the grant, so every egress dates its grant. The lane
+  // updates that the top used for a grant in cycle c are from cycle c - 4 or
+  // earlier, and lane 0 of a cell comes at least two cycles after its
+  // transfer, so they count no cell taken after c - 6 and every grant served
+  // up to c - 6. A grant that finds no cell gives no egress and shows in ERROR
+  // bit 0 instead.
+
+  int     arrived        [SLICES][DESTINATIONS];
+  int     granted        [SLICES][DESTINATIONS];
+  longint last_grant     [SLICES][DESTINATIONS];
+  int     arrival_dest   [SLICES][16];
+  int     grant_dest     [SLICES][16];
+  longint last_transfer  [SLICES];
+  longint grants_checked = 0;
+  int     dry_in_flight = 0;
+
+  function automatic void clear_rule_view(int s);
+    for (int d = 0; d < DESTINATIONS; d++) begin
+      arrived[s][d] = 0;
+      granted[s][d] = 0;
+      last_grant[s][d] = -100;
+    end
+    for (int k = 0; k < 16; k++) begin
+      arrival_dest[s][k] = -1;
+      grant_dest[s][k] = -1;
+    end
+  endfunction
+
+  // cells of d in the ring of slice s over cycles cycle - first to cycle - last
+  function automatic int ring_count(int ring [16], int d, int first, int last);
+    int n = 0;
+    for (int k = last; k <= first; k++)
+      if (ring[(cycle - k) % 16] == d)
+        n++;
+    return n;
+  endfunction
+
+  initial
+    for (int s = 0; s < SLICES; s++) begin
+      clear_rule_view(s);
+      last_transfer[s] = -1;
+    end
+
+  always @(posedge clk_core) begin : grant_rule
+    int d;
+    longint grant_cycle;
+    int reportable;
+    int arrived_by_grant;
+
+    for (int s = 0; s < SLICES; s++) begin
+      if (ing_valid[s] && ing_ready[s] === 1'b1)
+        last_transfer[s] = cycle;
+      if (!core_up || rst_core_n !== 1'b1 || test_mode || (s >= 4 && (sw_isolated || loss_active || supply_fault))) begin
+        clear_rule_view(s);
+        continue;
+      end
+
+      grant_dest[s][cycle % 16] = -1;
+      if (egr_valid[s] === 1'b1 && known(egr_flow[s]) && egr_flow[s] < FLOWS_USED) begin
+        d = egr_flow[s] >> 2;
+        grant_cycle = cycle - GRANT_TO_EGRESS;
+        reportable = arrived[s][d] - ring_count(arrival_dest[s], d, GRANT_TO_EGRESS + LANE_LAG + LANE_0_EARLIEST - 1, 1)
+                     - (granted[s][d] - ring_count(grant_dest[s], d, LANE_LAG + 1, 1));
+        if (reportable < 1)
+          fail($sformatf("slice %0d granted destination %0d in cycle %0d with no cell that its lanes up to cycle %0d could report",
+                         s, d, grant_cycle, grant_cycle - LANE_LAG));
+        else if (grant_cycle - last_grant[s][d] <= GRANT_WINDOW && reportable < DEEP_COUNT)
+          fail($sformatf("slice %0d granted destination %0d in cycles %0d and %0d with at most %0d cells reportable, so never deep",
+                         s, d, last_grant[s][d], grant_cycle, reportable));
+        arrived_by_grant = arrived[s][d] - ring_count(arrival_dest[s], d, GRANT_TO_EGRESS, 1);
+        granted[s][d]++;
+        if (granted[s][d] == arrived_by_grant && grant_cycle - last_grant[s][d] <= LANE_LAG + 2)
+          dry_in_flight++;
+        last_grant[s][d] = grant_cycle;
+        grants_checked++;
+        grant_dest[s][cycle % 16] = d;
+      end
+
+      arrival_dest[s][cycle % 16] = -1;
+      if (ing_valid[s] && ing_ready[s] === 1'b1 && ing_flow[s] < FLOWS_USED) begin
+        arrival_dest[s][cycle % 16] = ing_flow[s] >> 2;
+        arrived[s][ing_flow[s] >> 2]++;
+      end
+    end
   end
 
   // distant scheduler
@@ -1203,8 +1313,8 @@ module voq_top_tb;
   int turn_first [SLICES] = '{0, 2, 4, 7, 10, 13, 15, 24};
   int turn_second [SLICES] = '{1, 3, 6, 8, 11, 14, 18, 25};
 
-  // a shallow destination is held back for three cycles after its grant, so
-  // the other one may be granted three times in a row, and no more
+  // a shallow destination is held back for the grant window after its grant,
+  // so the other one may be granted that many times in a row, and no more
   task automatic check_turns(int s, longint first [$], longint second [$]);
     int i, j, run, last, which;
     i = 0;
@@ -1221,7 +1331,7 @@ module voq_top_tb;
       end
       run = which == last ? run + 1 : 1;
       last = which;
-      if (run > 3 && (which == 0 ? j < second.size() : i < first.size())) begin
+      if (run > GRANT_WINDOW && (which == 0 ? j < second.size() : i < first.size())) begin
         fail($sformatf("slice %0d sent destination %0d %0d times in a row while destination %0d waited", s,
                        which == 0 ? turn_first[s] : turn_second[s], run, which == 0 ? turn_second[s] : turn_first[s]));
         break;
@@ -1367,8 +1477,10 @@ module voq_top_tb;
     wait_dest_empty(12, 200);
     log_egress = 0;
     if (dest_egress_cycle[12].size() == 12) begin
-      if (dest_egress_cycle[12][0] - sent_at < 9 || dest_egress_cycle[12][0] - sent_at > 16)
-        fail($sformatf("first egress %0d cycles after the credit word, expected 9 to 16", dest_egress_cycle[12][0] - sent_at));
+      if (dest_egress_cycle[12][0] - sent_at < voq_top_ref::CREDIT_TO_EGRESS
+          || dest_egress_cycle[12][0] - sent_at > voq_top_ref::CREDIT_TO_EGRESS + 7)
+        fail($sformatf("first egress %0d cycles after the credit word, expected %0d to %0d",
+                       dest_egress_cycle[12][0] - sent_at, voq_top_ref::CREDIT_TO_EGRESS, voq_top_ref::CREDIT_TO_EGRESS + 7));
       for (int k = 1; k < 6; k++)
         if (dest_egress_cycle[12][k] != dest_egress_cycle[12][k - 1] + 1)
           fail($sformatf("deep destination not granted back to back: egress %0d in cycle %0d after %0d",
@@ -1657,6 +1769,9 @@ module voq_top_tb;
     wait_ready();
     if (markers_seen < 2)
       fail("reset marker not resent");
+    for (int s = 0; s < 4; s++)
+      if (!ready_at_open[s])
+        fail($sformatf("ing%0d_ready not 1 %0d cycles after the echo", s, GATE_AFTER_ECHO));
     wait_cycles(400);
     drain();
     final_checks();
@@ -2079,8 +2194,304 @@ module voq_top_tb;
     final_checks();
   endtask
 
-  task run_test();
-    case (test_name)
+  // one slice granted one destination every cycle, with credits to spare
+  task automatic test_back_to_back();
+    int s;
+    int d;
+    longint in_start, out_start, window_start;
+    int in_total, out_total, longest;
+    s = 3;
+    d = 13;
+    cycle_limit = cycle + 12000;
+    start();
+    credit_hold[d] = 1;
+    flow_base[s] = 4 * d;
+    flow_span[s] = 4;
+    set_traffic(100, s, s);
+    wait_cycles(60);
+    for (int k = 0; k < 6; k++)
+      inject_word.push_back(credit_lane(d, 255));
+    wait_cycles(200);
+
+    dest_egress_cycle[d].delete();
+    dest_egress_slice[d].delete();
+    log_egress = 1;
+    in_start = transfers[s];
+    out_start = egresses[s];
+    window_start = cycle;
+    wait_cycles(1000);
+    log_egress = 0;
+    in_total = int'(transfers[s] - in_start);
+    out_total = int'(egresses[s] - out_start);
+    longest = 0;
+    for (int k = 1; k < dest_egress_cycle[d].size(); k++)
+      if (dest_egress_cycle[d][k] - dest_egress_cycle[d][k - 1] - 1 > longest)
+        longest = int'(dest_egress_cycle[d][k] - dest_egress_cycle[d][k - 1] - 1);
+    $display("FIGURE back_to_back_ingress_cells_per_cycle %0.3f", real'(in_total) / 1000.0);
+    $display("FIGURE back_to_back_egress_cells_per_cycle %0.3f", real'(out_total) / 1000.0);
+    $display("FIGURE back_to_back_longest_gap_cycles %0d", longest);
+    if (in_total != 1000 || out_total != 1000 || longest != 0)
+      fail($sformatf("slice %0d took %0d cells and sent %0d in 1000 cycles with a gap of %0d, expected 1000 each",
+                     s, in_total, out_total, longest));
+    if (grants_checked == 0)
+      fail("no grant dated from the egress");
+    credit_hold[d] = 0;
+    drain();
+    final_checks();
+  endtask
+
+  // Every slice sends short bursts to its own destination with credits to
+  // spare, so the grant rule alone decides when a queue that runs dry may be
+  // granted again.
+  task automatic test_in_flight();
+    longint at;
+    int d;
+    int flow;
+    int count;
+    cycle_limit = cycle + 12000;
+    start();
+    for (int s = 0; s < SLICES; s++)
+      inject_word.push_back(credit_lane(2 * s + 1, 200) << 32 | credit_lane(2 * s, 200));
+    wait_cycles(link_delay + 8);
+    for (int s = 0; s < SLICES; s++) begin
+      at = cycle + 4;
+      while (at < cycle + 1500) begin
+        d = 2 * s + $urandom_range(1);
+        flow = 4 * d + $urandom_range(3);
+        count = 1 + $urandom_range(9);
+        offer_cells(s, flow, count, at);
+        at += count + $urandom_range(14);
+      end
+    end
+    wait_offers_taken();
+    wait_cycles(40);
+    $display("FIGURE queues_emptied_with_grants_in_flight %0d", dry_in_flight);
+    $display("FIGURE grants_checked %0d", grants_checked);
+    for (int s = 0; s < SLICES; s++)
+      reg_check(slice_address(s, SLICE_ERROR), 32'd0, $sformatf("slice %0d ERROR after the bursts", s));
+    drain();
+    final_checks();
+  endtask
+
+  // every slice holds cells of every destination, and credits arrive at half the egress rate
+  task automatic test_all_pairs();
+    int passed [SLICES][DESTINATIONS];
+    int served [SLICES][DESTINATIONS];
+    int seen [DESTINATIONS];
+    int worst, s, given, out_total, unused;
+    longint out_start, window_start;
+    cycle_limit = cycle + 14000;
+    start();
+    for (int d = 0; d < DESTINATIONS; d++) begin
+      credit_hold[d] = 1;
+      seen[d] = 0;
+      dest_egress_cycle[d].delete();
+      dest_egress_slice[d].delete();
+      for (int k = 0; k < SLICES; k++) begin
+        passed[k][d] = 0;
+        served[k][d] = 0;
+      end
+    end
+    for (int k = 0; k < SLICES; k++) begin
+      flow_base[k] = 0;
+      flow_span[k] = FLOWS_USED;
+    end
+    set_traffic(100);
+    wait_cycles(240);
+
+    log_egress = 1;
+    worst = 0;
+    given = 0;
+    out_start = 0;
+    for (int k = 0; k < SLICES; k++)
+      out_start -= egresses[k];
+    window_start = cycle;
+    for (int t = 0; t < 1600; t++) begin
+      inject_word.push_back(credit_lane(2 * (t % 16) + 1, 2) << 32 | credit_lane(2 * (t % 16), 2));
+      given += 4;
+      @(posedge clk_core);
+      for (int d = 0; d < DESTINATIONS; d++)
+        for (; seen[d] < dest_egress_slice[d].size(); seen[d]++) begin
+          s = dest_egress_slice[d][seen[d]];
+          served[s][d]++;
+          passed[s][d] = 0;
+          for (int k = 0; k < SLICES; k++)
+            if (k != s && model.dest_cells(k, d) > 0) begin
+              passed[k][d]++;
+              if (passed[k][d] > worst)
+                worst = passed[k][d];
+            end
+        end
+    end
+    log_egress = 0;
+    out_total = int'(out_start);
+    for (int k = 0; k < SLICES; k++)
+      out_total += egresses[k];
+    $display("FIGURE all_pairs_egress_cells_per_cycle %0.3f", real'(out_total) / real'(cycle - window_start));
+    $display("FIGURE all_pairs_credits_per_cycle %0.3f", real'(given) / real'(cycle - window_start));
+    $display("FIGURE all_pairs_longest_wait_grants %0d", worst);
+    // credits of the last link and grant latency are not spent in the window, and each destination may hold two
+    unused = (given / 1600) * (link_delay + voq_top_ref::CREDIT_TO_EGRESS) + 2 * DESTINATIONS;
+    if (out_total < given - unused)
+      fail($sformatf("%0d cells sent for %0d credits", out_total, given));
+    for (int k = 0; k < SLICES; k++)
+      for (int d = 0; d < DESTINATIONS; d++)
+        if (served[k][d] == 0)
+          fail($sformatf("slice %0d never sent destination %0d under contention", k, d));
+    set_traffic(0);
+    drain();
+    final_checks();
+  endtask
+
+  // Slice 0 holds one cell of destination 0 and the top two credits. Slice 1
+  // takes its cell of destination 0 only after slice 0's grant, so five
+  // cycles after that grant slice 0 still shows its request, a credit is left,
+  // and only the window holds a second grant back.
+  task automatic test_top_grant_window();
+    longint sampled_at, granted_at;
+    start();
+    credit_hold[0] = 1;
+    offer_cells(0, 1, 1);
+    wait_offers_taken(0, 0);
+    wait_cycles(40);
+    dest_egress_cycle[0].delete();
+    dest_egress_slice[0].delete();
+    log_egress = 1;
+    inject_word.push_back(credit_lane(0, 2));
+    sampled_at = cycle + link_delay + 1;
+    while (dest_egress_cycle[0].size() == 0 && cycle < sampled_at + 40)
+      @(posedge clk_core);
+    if (dest_egress_cycle[0].size() == 0) begin
+      fail("slice 0 not granted destination 0 with two credits");
+      return;
+    end
+    granted_at = dest_egress_cycle[0][0] - GRANT_TO_EGRESS;
+    offer_cells(1, 2, 1);
+    wait_offers_taken(1, 1);
+    if (last_transfer[1] < granted_at)
+      fail($sformatf("slice 1 took its cell in cycle %0d, before the grant to slice 0 in cycle %0d", last_transfer[1],
+                     granted_at));
+    else
+      note($sformatf("slice 0 granted destination 0 in cycle %0d with %0d credits sampled in cycle %0d; in cycle %0d its lane update was still to come, one credit was left and slice 1's cell (taken in cycle %0d) was not yet reported",
+                     granted_at, 2, sampled_at, granted_at + GRANT_WINDOW, last_transfer[1]));
+    wait_dest_empty(0, 100);
+    log_egress = 0;
+    if (dest_egress_slice[0].size() != 2 || dest_egress_slice[0][1] != 1)
+      fail($sformatf("%0d cells of destination 0 sent, expected slice 0's and then slice 1's", dest_egress_slice[0].size()));
+    model.apply_all_credits();
+    reg_check(slice_address(0, SLICE_ERROR), 32'd0, "slice 0 ERROR after one cell and two credits");
+    reg_check(CREDITS, model.credits(0), "CREDITS[0] after both cells");
+    drain();
+    final_checks();
+  endtask
+
+  // Slice 0 holds five cells of destination 1, one short of deep, and the top
+  // six credits. Slice 1 takes a cell of destination 1 for the sixth credit
+  // once slice 0 is served. Slice 0's grants must stay a window apart, and a
+  // sixth grant would find no cell.
+  task automatic test_top_deep_threshold();
+    longint sampled_at;
+    longint grants [$];
+    start();
+    credit_hold[1] = 1;
+    for (int k = 0; k < 5; k++)
+      offer_cells(0, 4 + k % 4, 1);
+    wait_offers_taken(0, 0);
+    wait_cycles(40);
+    dest_egress_cycle[1].delete();
+    dest_egress_slice[1].delete();
+    log_egress = 1;
+    inject_word.push_back(credit_lane(1, 6));
+    sampled_at = cycle + link_delay + 1;
+    wait_dest_empty(1, 200);
+    wait_cycles(2 * GRANT_WINDOW + 4);
+    foreach (dest_egress_cycle[1][k])
+      grants.push_back(dest_egress_cycle[1][k] - GRANT_TO_EGRESS);
+    if (grants.size() == 5)
+      note($sformatf("slice 0 held five cells of destination 1 and six credits from cycle %0d, granted in cycles %0d to %0d",
+                     sampled_at + voq_top_ref::CREDIT_TO_GRANT, grants[0], grants[4]));
+    else
+      fail($sformatf("%0d grants of slice 0's five cells of destination 1", grants.size()));
+    for (int k = 1; k < grants.size(); k++)
+      if (grants[k] - grants[k - 1] <= GRANT_WINDOW)
+        fail($sformatf("slice 0 granted destination 1 in cycles %0d and %0d with five cells", grants[k - 1], grants[k]));
+    reg_check(slice_address(0, SLICE_ERROR), 32'd0, "slice 0 ERROR after five cells and six credits");
+    offer_cells(1, 5, 1);
+    wait_offers_taken(1, 1);
+    wait_dest_empty(1, 100);
+    log_egress = 0;
+    model.apply_all_credits();
+    reg_check(CREDITS + 16'(4 * 1), model.credits(1), "CREDITS[1] after slice 1's cell");
+    drain();
+    final_checks();
+  endtask
+
+  // Slice 4 takes a cell of destination d just before power good falls. The
+  // passes move the transfer over every lane latency that the slice may have,
+  // so in one of them its lane 0 is the last to pass the clamps, which close
+  // in the fifth cycle after the fall. Slice 0 takes a cell of d after the
+  // loss, so its credit outlives the cancellation, and two spare credits
+  // follow the power-up. A request bit left from the lost cell would draw a
+  // grant to slice 4 that finds no cell and sets its ERROR bit 0.
+  task automatic test_top_supply_loss_lane_in_flight();
+    int d;
+    longint fault_at;
+    int offset;
+    bit covered [int];
+    logic [31:0] data;
+    cycle_limit = cycle + 14000;
+    start();
+    for (int pass = 0; pass < 6; pass++) begin
+      d = 8 + pass;
+      credit_hold[d] = 1;
+      fault_at = cycle + 30;
+      offer_cells(4, 4 * d + pass % 4, 1, fault_at + pass - 2);
+      while (cycle < fault_at)
+        @(posedge clk_core);
+      supply_fault = 1;
+      wait_cycles(ISOLATION_AFTER_LOSS + 6);
+      if (single_time[4].size() != 0 || offering[4]) begin
+        single_time[4].delete();
+        single_flow[4].delete();
+        offering[4] = 0;
+        note($sformatf("pass %0d: slice 4's cell not taken before isolation", pass));
+      end else begin
+        offset = int'(last_transfer[4] - loss_start);
+        covered[offset] = 1;
+        note($sformatf("pass %0d: slice 4 took a cell of destination %0d in cycle %0d, %0d cycles from the power good fall in cycle %0d",
+                       pass, d, last_transfer[4], offset, loss_start));
+      end
+      offer_cells(0, 4 * d + 3, 1);
+      wait_offers_taken(0, 0);
+      wait_cycles(20);
+      reg_write(TOP_ERROR, 32'h1F);
+      model.top_error = '0;
+      supply_fault = 0;
+      wait_cycles(20);
+      power_target(1);
+      wait_ready(4, 7, 1500);
+      do
+        reg_read(PWR_STATUS, data);
+      while (data[3:0] != ON && cycle < cycle_limit - 100);
+      inject_word.push_back(credit_lane(d, 2));
+      credit_hold[d] = 0;
+      wait_dest_empty(d, 200);
+      wait_cycles(credit_delay + link_delay + 20);
+      reg_check(slice_address(4, SLICE_ERROR), 32'd0, $sformatf("slice 4 ERROR after power-up, pass %0d", pass));
+      model.apply_all_credits();
+      reg_check(CREDITS + 16'(4 * d), model.credits(d), $sformatf("CREDITS[%0d] after pass %0d", d, pass));
+    end
+
+    // the last lane to pass the clamps is in the cycle before they close
+    for (int k = ISOLATION_AFTER_LOSS - 1 - LANE_0_LATEST; k <= ISOLATION_AFTER_LOSS - 1 - LANE_0_EARLIEST; k++)
+      if (!covered.exists(k))
+        fail($sformatf("no pass with slice 4's transfer %0d cycles from the power good fall", k));
+    drain();
+    final_checks();
+  endtask
+
+  task automatic run_one(string name);
+    case (name)
       "workload": test_workload();
       "contention": test_contention();
       "registers": test_registers();
@@ -2093,8 +2504,67 @@ module voq_top_tb;
       "power_up": test_power_up();
       "supply_loss": test_supply_loss();
       "test_mode": test_test_mode();
-      default: fail($sformatf("unknown test %s", test_name));
+      "back_to_back": test_back_to_back();
+      "in_flight": test_in_flight();
+      "all_pairs": test_all_pairs();
+      "top_grant_window": test_top_grant_window();
+      "top_deep_threshold": test_top_deep_threshold();
+      "top_supply_loss_lane_in_flight": test_top_supply_loss_lane_in_flight();
+      default: fail($sformatf("unknown test %s", name));
     endcase
+  endtask
+
+  // settings of the scheduler, traffic and supply as a test finds them
+  task automatic restore_settings();
+    credit_delay = 40;
+    link_delay = 12;
+    credit_return = 1;
+    auto_echo = 1;
+    echo_delay = 16;
+    markers_to_ignore = 0;
+    inject_word.delete();
+    echo_extra = '0;
+    rise_cycles = 24;
+    fall_cycles = 12;
+    supply_fault = 0;
+    glitch_after_rise = -1;
+    glitch_length = 0;
+    rotate_destinations = 0;
+    ready_percent = 70;
+    log_egress = 0;
+    target_on = 1;
+    for (int d = 0; d < DESTINATIONS; d++)
+      credit_hold[d] = 0;
+    for (int s = 0; s < SLICES; s++) begin
+      offer_percent[s] = 0;
+      offer_count[s] = 0;
+      flow_base[s] = 16 * s;
+      flow_span[s] = 16;
+      single_time[s].delete();
+      single_flow[s].delete();
+    end
+    model.top_error = '0;
+  endtask
+
+  // A run may name several tests, separated by commas. Each starts from its
+  // own power-on, since start() resets both domains.
+  task run_test();
+    string names [$];
+    int from = 0;
+    for (int k = 0; k <= test_name.len(); k++)
+      if (k == test_name.len() || test_name[k] == ",") begin
+        names.push_back(test_name.substr(from, k - 1));
+        from = k + 1;
+      end
+    foreach (names[k]) begin
+      if (k > 0) begin
+        #(0.3);
+        restore_settings();
+      end
+      cycle_limit = cycle + 8000;
+      note($sformatf("test %s", names[k]));
+      run_one(names[k]);
+    end
   endtask
 
   initial begin
