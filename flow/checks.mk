@@ -37,7 +37,7 @@ TOP_SLICE_NETLIST ?= $(SLICE_BUILD)/final.v
 
 # the clamps of slices 4 to 7 open only at the end of a power-up (about 400
 # cycles) and hold in test mode, so the shift starts after a reset and one
-TOP_SCAN_ARGS ?= +setup_reset=16 +setup_cycles=2000
+TOP_SCAN_ARGS ?= +setup_reset=16 +setup_cycles=2000 +scan_shift
 
 # the idle run covers the power-up of slices 4 to 7
 TOP_XCHECK_ARGS ?= +idle_cycles=3000

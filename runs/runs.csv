@@ -35,3 +35,5 @@ top_route_3c,voq_top,final,-313.0,-604322,4.3,0,0,,86.0,,SS and FF extracted; la
 top_route_3d,voq_top,clock tree,,,-8876.0,,,,,,scan inputs as 9 and 8 cycle multicycle paths in the layout mode; hold checked 8 core periods late into clk_ctrl; stopped
 top_route_3e,voq_top,final,-246.7,-124087,8.3,0,0,,86.0,,SS and FF extracted; layout mode; scan inputs false in functional modes and bounded at 10 ns in layout; chain ends beside their ports; die 1323.088 x 268.92 um
 slice_route_10,voq_slice,final,21.3,0,5.7,0,0,,56.0,,SS and FF extracted; RTL b0bc978 (deep from six cells; memory assertion waits for reset); sign-off +50.5 ps (slice_signoff_3)
+top_route_4e,voq_top,final,-314.7,-520568,7.7,0,0,,86.0,,SS and FF extracted; layout mode; stages on every die-crossing path; trunk clock; new bump grid; sign-off func -268.3 ps at the credit read enable; flat -226.7 ps
+top_route_5,voq_top,final,-360.2,-233007,4.8,0,0,,86.0,,SS and FF extracted; layout mode; credit read phase staged; chain ends ANDed with scan_en; sign-off func -102.6 ps and shift hold -25.8 ps at FF; flat -103.3 ps; 17498 hold cells

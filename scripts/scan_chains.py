@@ -8,7 +8,9 @@ plain flop counts as one bit of its chain's length.
 
 Timing repair renames some clamps and swaps their inputs, so a clamp is any
 two-input AND on a chain, followed through the one input that comes from a
-scan flop, a block's scan output or a scan input.
+scan flop, a block's scan output or a scan input, directly or through another
+clamp (the chain end's scan_en gate follows the isolation clamps of slices 4
+to 7).
 """
 import argparse
 import re
@@ -150,6 +152,10 @@ class Tracer:
                 return pin == 'QN'
             if cell in self.modules:
                 return pin.startswith('scan_out')
+            if CLAMP.match(cell):
+                # a chain end's scan_en gate behind an isolation clamp
+                return any(self.from_chain(module, drivers, scan_inputs, pins.get(input_pin, ''))
+                           for input_pin in ('A', 'B'))
             if not (BUFFER.match(cell) or INVERTER.match(cell)):
                 return False
             net = pins.get('A', '')

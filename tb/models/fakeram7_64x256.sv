@@ -7,6 +7,11 @@ module fakeram7_64x256 (
   input  logic         ce_in
 );
 
+  // In scan shift the test clock runs every macro while the chains drive
+  // its enables, so an unknown address there is expected and only corrupts
+  // the contents, which no chain reads.
+  bit address_check = !$test$plusargs("scan_shift");
+
   logic [255:0] mem [64];
 
   // stuck cell for bist tests: +stuck_macro=PATH_SUFFIX +stuck_row=R +stuck_bit=B +stuck_value=V
@@ -52,7 +57,7 @@ module fakeram7_64x256 (
         mem[row] <= 'x;
       end
       rd_out <= 'x;
-      if (clk === 1'b1) begin
+      if (clk === 1'b1 && address_check) begin
         $error("%m: ce_in %b we_in %b addr_in %b", ce_in, we_in, addr_in);
       end
     end

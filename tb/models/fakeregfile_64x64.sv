@@ -10,6 +10,11 @@ module fakeregfile_64x64 (
   output logic [63:0] rdata_out
 );
 
+  // In scan shift the test clock runs every macro while the chains drive
+  // its enables, so an unknown address there is expected and only corrupts
+  // the contents, which no chain reads.
+  bit address_check = !$test$plusargs("scan_shift");
+
   logic [63:0] mem [64];
 
   // stuck cell for bist tests: +stuck_macro=PATH_SUFFIX +stuck_row=R +stuck_bit=B +stuck_value=V
@@ -57,7 +62,7 @@ module fakeregfile_64x64 (
       for (int row = 0; row < 64; row++) begin
         mem[row] <= 'x;
       end
-      if (wclk === 1'b1) begin
+      if (wclk === 1'b1 && address_check) begin
         $error("%m: wen_in %b waddr_in %b", wen_in, waddr_in);
       end
     end
@@ -74,7 +79,7 @@ module fakeregfile_64x64 (
       end
     end else if (ren_in !== 1'b0) begin
       rdata_out <= 'x;
-      if (rclk === 1'b1) begin
+      if (rclk === 1'b1 && address_check) begin
         $error("%m: ren_in %b raddr_in %b", ren_in, raddr_in);
       end
     end
