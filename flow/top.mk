@@ -36,7 +36,7 @@ top-route: $(TOP_BUILD)/route.odb
 top-final: $(TOP_BUILD)/final.odb
 top-gds: $(TOP_BUILD)/final.gds
 top-ir: $(TOP_BUILD)/ir_func.png $(TOP_BUILD)/ir_func_sw_off.png
-top-picture: $(TOP_BUILD)/place.png
+top-picture: $(TOP_BUILD)/place.png $(TOP_BUILD)/final.png
 
 # the slices are black boxes of their slow timing view
 $(TOP_BUILD)/synth.inputs: $(SLICE_LEF) FORCE
@@ -104,6 +104,11 @@ $(TOP_BUILD)/ir_%.rpt: $(TOP_BUILD)/ir.inputs $(TOP_BUILD)/place.odb
 # drop maps, coloured up to the top's share of 2.0% of 0.63 V
 $(TOP_BUILD)/ir_%.png: $(TOP_BUILD)/ir_%.rpt flow/top/ir_map.py
 	python3 flow/top/ir_map.py $(TOP_BUILD) 12.6 $@ $(wildcard $(TOP_BUILD)/ir_$*_VDD*.voltage.csv)
+
+# the routed top, with the stage flops and the clock trunk in colour, and its ends
+$(TOP_BUILD)/final.png: $(TOP_BUILD)/final.odb flow/top/picture_final.tcl
+	$(TOP_ENV) DEF=$(TOP_BUILD)/final.def IMAGE=$(abspath $@) $(PICTURE_GUI) flow/top/picture_final.tcl \
+	  > $(TOP_BUILD)/picture_final.log 2>&1
 
 $(TOP_BUILD)/place.png: $(TOP_BUILD)/place.odb flow/top/picture.tcl
 	$(TOP_ENV) DEF=$(TOP_BUILD)/place.def IMAGE=$(abspath $@) IMAGE_WIDTH=1200 HIDDEN_LAYERS="M2 M3 M4 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8" \
