@@ -20,7 +20,7 @@ OUTPUT_PINS = {'Y', 'Q', 'QN', 'GCLK', 'H', 'L', 'CON', 'SN', 'rd_out', 'rdata_o
 SCAN_FLOP = re.compile(r'^SDFH')
 PLAIN_FLOP = re.compile(r'^DFFHQN')
 BUFFER = re.compile(r'^(BUFx|HB\dx)')
-INVERTER = re.compile(r'^INVx')
+INVERTER = re.compile(r'^(INVx|CKINVDCx)')
 LOCKUP = re.compile(r'^DLLx')
 CLAMP = re.compile(r'^AND2x')
 
