@@ -70,8 +70,9 @@ signoff:
 	signoff run signoff/voq_top.toml -j 8 2>&1 | tee build/signoff_voq_top.log
 	grep -q '^SIGNOFF PASS' build/signoff_voq_top.log || echo voq_top >> $(SIGNOFF_FAILED)
 	for check in top-scan-shift top-scan-shift-bad top-xcheck top-xcheck-bad top-clamp top-clamp-bad \
-	  top-slvt top-ir-sw-off top-ir-sw-off-bad top-flat-timing top-flat-timing-bad; do \
-	  $(MAKE) $$check || echo $$check >> $(SIGNOFF_FAILED); \
+	  top-slvt top-ir-sw-off top-ir-sw-off-bad top-flat-timing top-flat-timing-bad \
+	  top-clock-arrivals top-clock-arrivals-bad; do \
+	  $(MAKE) $$check CLOCK_STAGE=final || echo $$check >> $(SIGNOFF_FAILED); \
 	done
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "failed:"; cat $(SIGNOFF_FAILED); exit 1; fi
 	@echo "every level and check passed"
