@@ -21,7 +21,7 @@ define top_inputs_hash
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: top-synth top-floorplan top-scan top-pdn top-place top-stitch top-cts top-route top-final top-gds \
+.PHONY: top-synth top-floorplan top-scan top-pdn top-place top-stitch top-cts top-route top-eco top-final top-gds \
   top-ir top-picture FORCE
 FORCE:
 
@@ -33,6 +33,7 @@ top-place: $(TOP_BUILD)/place.odb
 top-stitch: $(TOP_BUILD)/stitch.odb
 top-cts: $(TOP_BUILD)/cts.odb
 top-route: $(TOP_BUILD)/route.odb
+top-eco: $(TOP_BUILD)/eco.odb
 top-final: $(TOP_BUILD)/final.odb
 top-gds: $(TOP_BUILD)/final.gds
 top-ir: $(TOP_BUILD)/ir_func.png $(TOP_BUILD)/ir_func_sw_off.png
@@ -83,9 +84,17 @@ $(TOP_BUILD)/route.inputs: $(TOP_BUILD)/cts.inputs FORCE
 $(TOP_BUILD)/route.odb: $(TOP_BUILD)/route.inputs $(TOP_BUILD)/cts.odb
 	$(TOP_HOLD_ENV) SDC=constraints/voq_top_layout.sdc $(LAYOUT) flow/top/route.tcl > $(TOP_BUILD)/route.log 2>&1
 
-$(TOP_BUILD)/final.inputs: $(TOP_BUILD)/route.inputs FORCE
+# hold padded on the input legs, timed in the functional and the shift
+# constraints, on the routed database
+$(TOP_BUILD)/eco.inputs: $(TOP_BUILD)/route.inputs FORCE
+	$(call top_inputs_hash,$< flow/top/eco.tcl constraints/voq_top.sdc constraints/voq_top_func.sdc constraints/voq_top_shift.sdc)
+$(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco.inputs $(TOP_BUILD)/route.odb
+	$(TOP_HOLD_ENV) FUNC_SDC=constraints/voq_top_func.sdc SHIFT_SDC=constraints/voq_top_shift.sdc \
+	  $(LAYOUT) flow/top/eco.tcl > $(TOP_BUILD)/eco.log 2>&1
+
+$(TOP_BUILD)/final.inputs: $(TOP_BUILD)/eco.inputs FORCE
 	$(call top_inputs_hash,$< flow/top/finish.tcl)
-$(TOP_BUILD)/final.odb: $(TOP_BUILD)/final.inputs $(TOP_BUILD)/route.odb
+$(TOP_BUILD)/final.odb: $(TOP_BUILD)/final.inputs $(TOP_BUILD)/eco.odb
 	$(TOP_HOLD_ENV) SDC=constraints/voq_top_layout.sdc $(LAYOUT) flow/top/finish.tcl > $(TOP_BUILD)/final.log 2>&1
 
 # the kit's cell layouts and the slice's own merged into the routed DEF

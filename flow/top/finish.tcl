@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] libraries.tcl]
 set_thread_count 4
-read_db $::env(BUILD)/route.odb
+read_db $::env(BUILD)/eco.odb
 
 # fill
 # Plain fillers only, of each threshold voltage so that the implants of a

@@ -1,0 +1,411 @@
+source [file join [file dirname [info script]] libraries.tcl]
+set_thread_count 4
+read_db $::env(BUILD)/route.odb
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+set ::clock_tree_built 1
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set start_time [clock seconds]
+
+# extracted wires, read once a corner
+proc read_extracted {name} {
+  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+  write_spef $::env(BUILD)/$name.spef
+  foreach view_corner $::corners {
+    read_spef -corner $view_corner $::env(BUILD)/$name.spef
+  }
+}
+
+read_extracted eco_before
+
+proc worst_slack {corner delay} {
+  set worst ""
+  foreach path [find_timing_paths -path_delay $delay -corner $corner -group_path_count 1] {
+    set slack [expr {[$path slack] * 1e12}]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+proc report_mode {name} {
+  foreach view_corner $::corners {
+    report_checks -path_delay max -corner $view_corner -group_path_count 10 -format full_clock_expanded \
+      > $::env(BUILD)/eco_${name}_setup_$view_corner.rpt
+    report_checks -path_delay min -corner $view_corner -group_path_count 10 -format full_clock_expanded \
+      > $::env(BUILD)/eco_${name}_hold_$view_corner.rpt
+    puts [format "eco: %s %s setup %.1f ps, hold %.1f ps" $name $view_corner \
+      [worst_slack $view_corner max] [worst_slack $view_corner min]]
+  }
+}
+
+# nets whose pins an edit changes, rewired after placement
+set touched_nets {}
+proc note_touched {instance} {
+  foreach iterm [$instance getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "SIGNAL" && [$iterm getNet] ne "NULL"} {
+      lappend ::touched_nets [[$iterm getNet] getName]
+    }
+  }
+}
+
+# Delay cells with their delay at FF and their cost at SS, in ps. The costs
+# are those seen on the credit legs, input slew and wire included, about 1.4
+# times the Liberty figure.
+set pad_cells {
+  HB4xp67_ASAP7_75t_L 31 85
+  HB3xp67_ASAP7_75t_L 24 66
+  HB2xp67_ASAP7_75t_L 18 50
+  HB1xp67_ASAP7_75t_L 12 35
+}
+set setup_reserve 14
+# A path that would still miss hold at sign-off (under 13 ps here) may take
+# the smallest pad with a 9 ps reserve, which covers the 8 ps that the
+# sign-off reads worse on the credit paths' setup, on the pin nearest its
+# endpoint, so one pad serves every short way through the lane compare.
+set signoff_hold_gap 13
+set rescue_reserve 9
+set rescue_pads {}
+# the largest delay cell that the hold deficit needs and the setup room pays for
+proc pad_cell_for {need room} {
+  set fit ""
+  foreach {cell delay cost} $::pad_cells {
+    if {$cost <= $room} {
+      set fit $cell
+      if {$delay <= $need} {
+        break
+      }
+    }
+  }
+  return $fit
+}
+
+# Pads the hold of paths from input ports, one delay cell a round on each
+# failing path, from the first leg behind the port's buffer on (a gate input
+# that the buffer drives), so that a pin shared with a long path is never
+# padded. With the functional constraints loaded, a pin is taken while its
+# own setup slack pays for the cell at SS. In shift only first legs are
+# taken, judged on the functional slack that note_leg_setup kept, which must
+# pay for the whole pad at SS, about twice its delay at FF. A pad's input
+# inherits its leg's figure, so the chain grows towards the port.
+proc pad_input_legs {name corner margin judge ends} {
+  global pad_cells setup_reserve leg_setup touched_nets new_pads
+  global signoff_hold_gap rescue_reserve rescue_pads
+  set inputs [all_inputs -no_clocks]
+  for {set round 1} {$round <= 40} {incr round} {
+    if {$judge eq "live"} {
+      note_leg_setup
+    }
+    set paths [find_timing_paths -from $inputs -to $ends -path_delay min -corner $corner \
+      -group_path_count 5000 -endpoint_path_count 1 -slack_max $margin]
+    set chosen {}
+    set refused {}
+    set rescued {}
+    foreach path $paths {
+      set need [expr {$margin - [$path slack] * 1e12}]
+      set on_leg 0
+      set pick ""
+      set leg_pins {}
+      foreach pin [lreverse [[$path path] pins]] {
+        set pin_name [get_full_name $pin]
+        if {!$on_leg} {
+          if {![dict exists $leg_setup $pin_name]} {
+            continue
+          }
+          set on_leg 1
+        } elseif {$judge ne "live" || [get_property $pin direction] ne "input"} {
+          continue
+        }
+        lappend leg_pins $pin
+        if {$judge eq "live"} {
+          set room [expr {[get_property $pin slack_max] - $setup_reserve}]
+        } else {
+          set room [expr {[dict get $leg_setup $pin_name] > 2.0 * $need + $setup_reserve ? 1e9 : 0}]
+        }
+        set cell [pad_cell_for $need $room]
+        if {$cell ne ""} {
+          set pick $pin_name
+          break
+        }
+        if {$judge ne "live"} {
+          break
+        }
+      }
+
+      # hold rescue
+      if {$pick eq "" && $judge eq "live" && [$path slack] * 1e12 < $signoff_hold_gap} {
+        foreach pin $leg_pins {
+          set fit [pad_cell_for $need [expr {[get_property $pin slack_max] - $rescue_reserve}]]
+          if {$fit ne ""} {
+            set pick [get_full_name $pin]
+            set cell $fit
+          }
+        }
+        if {$pick ne ""} {
+          dict set rescued $pick 1
+        }
+      }
+
+      if {$pick ne ""} {
+        if {![dict exists $chosen $pick] || [dict get $chosen $pick] ne $cell
+            && [lsearch $pad_cells $cell] > [lsearch $pad_cells [dict get $chosen $pick]]} {
+          dict set chosen $pick $cell
+        }
+      } else {
+        lappend refused [format "%s %.1f" [get_full_name [$path pin]] [expr {[$path slack] * 1e12}]]
+      }
+    }
+    puts "eco: $name round $round, [llength $paths] ends under $margin ps, [dict size $chosen] pins padded ([dict size $rescued] on the smaller reserve), [llength $refused] refused"
+    if {[dict size $chosen] == 0} {
+      foreach end $refused {
+        puts "eco: $name left $end ps"
+      }
+      break
+    }
+    dict for {pin_name cell} $chosen {
+      set pin [get_pins $pin_name]
+      lappend touched_nets [get_full_name [get_nets -of_objects $pin]]
+      set pad [insert_buffer -buffer_cell [get_lib_cells */$cell] -load_pins $pin \
+        -buffer_name eco_pad -net_name eco_pad_net]
+      if {[dict exists $leg_setup $pin_name]} {
+        dict set leg_setup [$pad getName]/A [dict get $leg_setup $pin_name]
+      }
+      if {[dict exists $rescued $pin_name]} {
+        lappend rescue_pads [$pad getName]
+        puts "eco: $name pad [$pad getName] ($cell) on $pin_name on the smaller reserve"
+      }
+      lappend new_pads [$pad getName]
+    }
+  }
+}
+
+# functional setup of every first leg behind an input port's buffer
+proc note_leg_setup {} {
+  global block leg_setup
+  set leg_setup {}
+  foreach port [$block getBTerms] {
+    if {[$port getIoType] ne "INPUT" || [$port getNet] eq "NULL"} {
+      continue
+    }
+    foreach buffer_input [[$port getNet] getITerms] {
+      foreach output [[$buffer_input getInst] getITerms] {
+        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+          continue
+        }
+        foreach load [[$output getNet] getITerms] {
+          if {[$load isInputSignal]} {
+            set pin_name [[$load getInst] getName]/[[$load getMTerm] getName]
+            dict set leg_setup $pin_name [get_property [get_pins $pin_name] slack_max]
+          }
+        }
+      }
+    }
+  }
+}
+
+# placement and wiring of the new cells
+# Only the pads of this pass may move. Every other cell is locked while the
+# placer runs and then gets its own status back.
+proc place_and_route_pads {} {
+  global block touched_nets new_pads
+  set status {}
+  foreach instance [$block getInsts] {
+    if {[lsearch -exact -sorted $new_pads [$instance getName]] < 0} {
+      dict set status [$instance getName] [$instance getPlacementStatus]
+      $instance setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  dict for {name placement} $status {
+    [$block findInst $name] setPlacementStatus $placement
+  }
+  check_placement -verbose
+  global_connect
+
+  foreach name $new_pads {
+    note_touched [$block findInst $name]
+  }
+  foreach name [lsort -unique $touched_nets] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  set touched_nets {}
+  global_route -end_incremental
+
+  detailed_route -output_drc $::env(BUILD)/eco_drc.rpt \
+    -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+  if {[file size $::env(BUILD)/eco_drc.rpt] > 0} {
+    error "eco: the router leaves markers, see eco_drc.rpt"
+  }
+}
+
+# routing as the route stage left it
+set_routing_layers -signal M2-M7 -clock M4-M7
+set channel [list [[$block getDieArea] xMin] [[[$block findInst u_slice0] getBBox] yMax] \
+  [[$block getDieArea] xMax] [[[$block findInst u_slice4] getBBox] yMin]]
+set_global_routing_region_adjustment [lmap value $channel { expr {$value / double($dbu)} }] \
+  -layer M2 -adjustment 0.75
+global_route -start_incremental
+
+# functional mode
+read_sdc $::env(FUNC_SDC)
+report_mode func_before
+
+# scheduler link hold buffers
+# Hold repair buffered the merge gates' outputs and the sum's bits for the
+# short ways from the sch_rx ports, so the lane compare and the carry chain
+# pay them at SS. The hold buffers behind those ports that no register
+# reaches, or that stand on a failing setup path, are removed here, and the
+# short ways are padded on their own legs below.
+set link_ends [get_pins -of_objects [get_cells u_sch_rx.*] -filter "direction == input"]
+set removed {}
+foreach cell [get_fanin -to $link_ends -flat -only_cells] {
+  set instance [$block findInst [get_full_name $cell]]
+  if {$instance eq "NULL" || ![string match hold* [$instance getName]]
+      || ![string match BUF* [[$instance getMaster] getName]]} {
+    continue
+  }
+  set input [get_pins -of_objects $cell -filter "direction == input"]
+  set from_registers 0
+  foreach start [get_fanin -to $input -flat -startpoints_only] {
+    if {[string first / [get_full_name $start]] >= 0} {
+      set from_registers 1
+    }
+  }
+  set output [get_pins -of_objects $cell -filter "direction == output"]
+  if {$from_registers && [get_property $output slack_max] >= 0} {
+    continue
+  }
+  note_touched $instance
+  lappend removed [$instance getName]
+}
+puts "eco: [llength $removed] hold buffers removed behind the sch_rx ports"
+# an empty list would strip every buffer of the design, the clock tree too
+if {[llength $removed] > 0} {
+  remove_buffers [get_cells $removed]
+}
+
+# ingress hold buffers
+# Hold repair left four to six buffers on each ingress leg into the slices,
+# and those legs meet hold at FF by 40 ps or more while setup at SS is within
+# a few ps. One buffer a round comes off each such leg, the one nearest the
+# slice pin, while the leg keeps 35 ps of hold at FF.
+set ingress [get_ports {ing*_valid ing*_flow[*] ing*_data[*]}]
+set slice_pins [get_pins -of_objects [get_cells -filter "ref_name == voq_slice" *] -filter "direction == input"]
+for {set round 1} {$round <= 3} {incr round} {
+  set lifted {}
+  foreach path [find_timing_paths -from $ingress -to $slice_pins -path_delay max -corner SS \
+      -group_path_count 1000 -endpoint_path_count 1 -slack_max 25] {
+    set end [$path pin]
+    set early [lindex [find_timing_paths -through $end -from [lindex [[$path path] pins] end] \
+      -path_delay min -corner FF] 0]
+    if {[$early slack] * 1e12 < 35} {
+      continue
+    }
+    foreach pin [[$path path] pins] {
+      set cell_name [get_full_name [get_cells -quiet -of_objects $pin]]
+      if {[string match hold* $cell_name]} {
+        lappend lifted $cell_name
+        break
+      }
+    }
+  }
+  set lifted [lsort -unique $lifted]
+  puts "eco: ingress round $round, [llength $lifted] hold buffers removed"
+  if {[llength $lifted] == 0} {
+    break
+  }
+  foreach cell_name $lifted {
+    note_touched [$block findInst $cell_name]
+  }
+  remove_buffers [get_cells $lifted]
+}
+
+# Two passes. The nets that a pass splits are timed without their wires
+# until they are routed and extracted, so the second pass pads what the first
+# left on extracted wires.
+foreach pass {1 2} {
+  set new_pads {}
+  # The margins cover what the sign-off's timer reads worse than this session
+  # (13 ps on the credit inputs at FF, 23 ps on the AXI inputs in shift).
+  read_sdc $::env(FUNC_SDC)
+  pad_input_legs func FF 20 live $link_ends
+  report_mode func_padded_$pass
+
+  # setup guard
+  # Pads of one round on different pins can meet on one long path, which then
+  # pays for both. A link path left under the setup reserve gets its largest
+  # pad one size smaller, or loses it. Pads placed on the smaller reserve
+  # count only once the path is under that reserve.
+  for {set round 1} {$round <= 10} {incr round} {
+    set shrunk {}
+    foreach path [find_timing_paths -to $link_ends -path_delay max -corner SS -group_path_count 1000 \
+        -endpoint_path_count 1 -slack_max $setup_reserve] {
+      set within_rescue [expr {[$path slack] * 1e12 >= $rescue_reserve}]
+      set largest ""
+      foreach pin [[$path path] pins] {
+        set cell_name [get_full_name [get_cells -quiet -of_objects $pin]]
+        if {$within_rescue && [lsearch -exact $rescue_pads $cell_name] >= 0} {
+          continue
+        }
+        if {[string match eco_pad* $cell_name]} {
+          set cell [get_property [get_cells $cell_name] ref_name]
+          if {$largest eq "" || [lsearch $pad_cells $cell] < [lsearch $pad_cells [lindex $largest 1]]} {
+            set largest [list $cell_name $cell]
+          }
+        }
+      }
+      if {$largest ne ""} {
+        dict set shrunk {*}$largest
+      }
+    }
+    puts "eco: setup guard round $round, [dict size $shrunk] pads made smaller"
+    if {[dict size $shrunk] == 0} {
+      break
+    }
+    dict for {cell_name cell} $shrunk {
+      set smaller [lindex $pad_cells [expr {[lsearch $pad_cells $cell] + 3}]]
+      if {$smaller eq ""} {
+        note_touched [$block findInst $cell_name]
+        remove_buffers [get_cells $cell_name]
+        set new_pads [lsearch -all -inline -not -exact $new_pads $cell_name]
+      } else {
+        replace_cell [get_cells $cell_name] [get_lib_cells */$smaller]
+        lappend new_pads $cell_name
+        note_touched [$block findInst $cell_name]
+      }
+    }
+  }
+
+  # Shift: the tester's inputs count from clk_core's mean arrival, and clk_ctrl's
+  # registers behind the divider's gate come later, so this mode's hold on the
+  # AXI inputs is repaired in its own constraints. Reading them on top of the
+  # functional ones redefines the clocks and ousts every port delay. The
+  # other way round, shift's case analysis on the resets and clamp enables
+  # stays, which the link's paths do not cross.
+  note_leg_setup
+  read_sdc $::env(SHIFT_SDC)
+  report_mode shift_before_$pass
+  pad_input_legs shift FF 30 noted [all_registers -clock clk_ctrl -data_pins]
+  report_mode shift_padded_$pass
+  set new_pads [lsort -unique $new_pads]
+  puts "eco: pass $pass, [llength $new_pads] delay cells added"
+  place_and_route_pads
+  read_extracted eco_pass$pass
+  if {$pass == 1} {
+    global_route -start_incremental
+  }
+}
+
+write_db $::env(BUILD)/eco.odb
+write_def $::env(BUILD)/eco.def
+
+report_mode shift_routed
+read_sdc $::env(FUNC_SDC)
+report_mode func_routed
+puts "eco: stage took [expr {[clock seconds] - $start_time}] s"
