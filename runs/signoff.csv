@@ -22,14 +22,22 @@ voq_slice,setup_slack_ns,0.050521
 voq_slice,synth_cells,28516
 voq_slice,timed_endpoints,27964
 voq_slice,wire_length_um,437880
+voq_top,bench_all_pairs_credits_per_cycle,4
+voq_top,bench_all_pairs_egress_cells_per_cycle,3.921
+voq_top,bench_all_pairs_longest_wait_grants,60
+voq_top,bench_back_to_back_egress_cells_per_cycle,1
+voq_top,bench_back_to_back_ingress_cells_per_cycle,1
+voq_top,bench_back_to_back_longest_gap_cycles,0
 voq_top,bench_egress_cells_per_cycle,8
+voq_top,bench_grants_checked,5320
 voq_top,bench_ingress_cells_per_cycle,8
-voq_top,cell_area_um2,7978.95
-voq_top,core_area_um2,352362
-voq_top,die_area_um2,355805
-voq_top,hold_slack_ns,0.003445
+voq_top,bench_queues_emptied_with_grants_in_flight,394
+voq_top,cell_area_um2,7278.18
+voq_top,core_area_um2,352635
+voq_top,die_area_um2,356074
+voq_top,hold_slack_ns,-0.025773
 voq_top,period_ns,1.111
-voq_top,power_mw,869.952
-voq_top,setup_slack_ns,-0.277843
-voq_top,synth_cells,22429
-voq_top,wire_length_um,765526
+voq_top,power_mw,461.723
+voq_top,setup_slack_ns,-0.102588
+voq_top,synth_cells,24270
+voq_top,wire_length_um,727420

@@ -73,6 +73,21 @@ against ``clk_ctrl``, so the flow's hold repair did not see them. Flat
 timing also shows the ingress inputs of slices 0, 1, 4 and 5 missing by 3 to
 8 ps. These are left to an ECO stage on the routed database.
 
+Project checks on step 5
+------------------------
+
+On the final netlists of both levels: scan shift through 16 chains of
+43,389 flops passes once the chain tracer follows the chain end's
+``scan_en`` gate behind an isolation clamp and the memory models leave out
+their address check in shift, where the test clock runs every macro while
+the chains drive its enables; no control output is unknown from the first
+reset edge (24 bits); no unknown passes a clamp in 2,527 cycles, 664 of them
+with slices 4 to 7 forced unknown; SLVT share 0%; VDD drops 1.01% with
+``VDD_SW`` off (``make top-ir-sw-off``); clock arrivals over the registers of
+both levels spread 77.4 ps with the top 1.9 ps before the slices at SS, and
+48.3 ps and 2.6 ps after them at FF (``make top-clock-arrivals
+CLOCK_STAGE=final``). Each bad case fails.
+
 Not checked here
 ----------------
 
