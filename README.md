@@ -90,7 +90,8 @@ Open (each with its figure in `signoff/pending`):
   stands in for the clocks check (pending rows marked tool)
 - the die: 1,324.088 x 268.92 um, 268 um2 over the outline at RTL freeze,
   since the east end grew by 1 um with the arbiter's longer window
-  (top_signoff_2)
+  (top_signoff_2); a denser east end kept the outline but missed setup at
+  the west end's sequencer counter by 121.6 ps (top_route_6)
 - the layout after the ECO stage has passed the sign-off's slack, electrical,
   equivalence, gate-level and placement checks; its DRC has not run
 - a whole recorded run of `make signoff` from a clean checkout, and the idle
