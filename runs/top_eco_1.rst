@@ -252,3 +252,12 @@ sign-off passes them and the stage does not touch them. Hold at TT was
 checked only by the sign-off. The full sign-off was not run, so DRC, LVS and
 antennas of the patched layout are unchecked beyond the router's own check at
 finishing.
+
+Other checks on the layout after the ECO stage
+----------------------------------------------
+
+A run of ``signoff run signoff/voq_top.toml --only
+lvs,routing,equiv,gatesim,ir,placement,grid,power,electrical`` on the layout
+of the hold rescue passed equivalence (6 of 6), gate-level runs (20 of 20,
+three random starts and all ones), placement, electrical, power, grid, LVS
+(7 of 7) and the drop (VDD 1.78%). DRC did not run on this layout.

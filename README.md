@@ -59,7 +59,8 @@ The RTL was frozen at commit `13dcc5b` and has changed since by review and
 failing runs: the registered stages on the die-crossing paths (review L10,
 D1 to D8), the slices' reset copies cleared by the reset port (L11), and
 the credit read's phase and the chain ends (top_route_4). The slice outline
-is 311.472 x 118.8 um and the die 1,323.088 x 268.92 um.
+is 311.472 x 118.8 um. The die at RTL freeze was 1,323.088 x 268.92 um; the
+routed top is 1,324.088 um wide (top_route_5).
 
 Closed:
 
@@ -92,8 +93,10 @@ Open (each with its figure in `signoff/pending`):
   since the east end grew by 1 um with the arbiter's longer window
   (top_signoff_2); a denser east end kept the outline but missed setup at
   the west end's sequencer counter by 121.6 ps (top_route_6)
-- the layout after the ECO stage has passed the sign-off's slack, electrical,
-  equivalence, gate-level and placement checks; its DRC has not run
+- the layout after the ECO stage has passed the sign-off's slack,
+  electrical, equivalence, gate-level, placement, power, grid, LVS and drop
+  checks, each run on its own (top_eco_1); its DRC and a whole run on it
+  have not run
 - a whole recorded run of `make signoff` from a clean checkout, and the idle
   power of the whole buffer
 
