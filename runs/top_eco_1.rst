@@ -260,4 +260,4 @@ A run of ``signoff run signoff/voq_top.toml --only
 lvs,routing,equiv,gatesim,ir,placement,grid,power,electrical`` on the layout
 of the hold rescue passed equivalence (6 of 6), gate-level runs (20 of 20,
 three random starts and all ones), placement, electrical, power, grid, LVS
-(7 of 7) and the drop (VDD 1.78%). DRC did not run on this layout.
+(7 of 7), routing and the drop (VDD 1.78%). DRC did not run on this layout.

@@ -31,8 +31,14 @@ So the layout is not taken, and the die stays 268 um2 over the outline, in
 end (a fence or a region of its own) before the end's density is raised
 again.
 
+The sign-off's slack check on this layout (``--only
+slack,electrical,size,goals``) agrees::
+
+  fail setup/func/SS: -0.096749 ns, u_sequencer.count[0]$_DFFE_PP_/QN to u_sequencer.count[29]$_DFFE_PP_/D;
+       129 of 7800 endpoints miss, by 4.303 ns in all
+
 Unchecked
 ---------
 
-Only flat timing and the flow's reports ran on this layout; its sign-off
-slack check was started and its figures are not recorded here.
+Only flat timing, the sign-off's slack, electrical and size checks and the
+flow's reports ran on this layout.

@@ -94,8 +94,8 @@ Open (each with its figure in `signoff/pending`):
   (top_signoff_2); a denser east end kept the outline but missed setup at
   the west end's sequencer counter by 121.6 ps (top_route_6)
 - the layout after the ECO stage has passed the sign-off's slack,
-  electrical, equivalence, gate-level, placement, power, grid, LVS and drop
-  checks, each run on its own (top_eco_1); its DRC and a whole run on it
+  electrical, equivalence, gate-level, placement, power, grid, LVS, routing
+  and drop checks, each run on its own (top_eco_1); its DRC and a whole run on it
   have not run
 - a whole recorded run of `make signoff` from a clean checkout, and the idle
   power of the whole buffer
