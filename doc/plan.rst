@@ -1011,6 +1011,17 @@ clamps in the north strip, and their inner edge 4 x 62 = 248 in the channel, inc
 the ``sts_ready`` clamps that open with the slice reset. Inputs into the switched domain
 are driven to 0 by the top while it is isolated.
 
+Each group of clamps takes its enable from a flop of its own beside it, a copy of the
+sequencer's isolation (``u_isolation<i>.u_outer_copy``, ``u_inner_copy``). The 522 outer
+clamps of a slice span its whole outer edge, 311 um, and a single copy reached them
+through a chain of twelve buffers (about 400 ps), which left the egress ports of slice 4
+3.0 ps short of their output budget in flat timing (``runs/top_route_8.rst``). The outer
+copy is therefore four flops, one for each quarter of the edge: bit k enables
+``egr_data[128k+127:128k]``, and bit 1 also ``egr_valid`` and ``egr_flow``, whose pins
+sit between bits 255 and 256. All four load the same value in the same cycle, so the
+clamps of a slice still open and close together, and the UPF names one strategy for
+each quarter.
+
 The sequencer closes the ingress of slices 4 to 7 before isolation, so no cell is taken
 during power-down, and powers up only after it has seen power good low. Its timing rules
 are in the interface document.

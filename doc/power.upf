@@ -38,12 +38,16 @@ add_pst_state switched_off -pst voq_states -state {on off ground}
 # The clamps are kit AND gates instantiated in the RTL (voq_clamp), so every
 # strategy names its clamps and no cell is inserted. Each group of clamps
 # takes its enable from a copy of the sequencer's control beside it: the
-# outer copy in the north strip, the inner copy in the channel, the slice
-# reset for sts_ready, which must open before the others so that the
-# sequencer sees initialization end, and the ingress gate for ing_ready.
-proc clamp_list {slice clamp port width} {
+# four outer copies in the north strip, one for each quarter of the edge,
+# the inner copy in the channel, the slice reset for sts_ready, which must
+# open before the others so that the sequencer sees initialization end, and
+# the ingress gate for ing_ready.
+proc clamp_list {slice clamp port width {first 0} {count 0}} {
+  if {$count == 0} {
+    set count $width
+  }
   set pairs {}
-  for {set bit 0} {$bit < $width} {incr bit} {
+  for {set bit $first} {$bit < $first + $count} {incr bit} {
     set instance $clamp/g_bit\[$bit\]/u_and
     if {$width == 1} {
       lappend pairs [list $instance u_slice$slice/$port]
@@ -54,17 +58,35 @@ proc clamp_list {slice clamp port width} {
   return $pairs
 }
 
+proc port_bits {slice port first count} {
+  set bits {}
+  for {set bit $first} {$bit < $first + $count} {incr bit} {
+    lappend bits u_slice$slice/$port\[$bit\]
+  }
+  return $bits
+}
+
 foreach slice {4 5 6 7} {
   set unit u_isolation$slice
 
-  set_isolation outer_$slice -domain switched -applies_to outputs \
-    -elements [list u_slice$slice/egr_valid u_slice$slice/egr_flow u_slice$slice/egr_data] \
-    -isolation_supply always_on_supply -clamp_value 0 -location parent \
-    -isolation_signal $unit/u_outer_copy/q -isolation_sense low \
-    -instance [concat \
-      [clamp_list $slice $unit/u_clamp_egr_valid egr_valid 1] \
-      [clamp_list $slice $unit/u_clamp_egr_flow egr_flow 8] \
-      [clamp_list $slice $unit/u_clamp_egr_data egr_data 512]]
+  # the outer clamps in four quarters of egr_data, each with its own copy;
+  # egr_valid and egr_flow go with quarter 1
+  for {set quarter 0} {$quarter < 4} {incr quarter} {
+    set elements [port_bits $slice egr_data [expr {128 * $quarter}] 128]
+    set clamps [clamp_list $slice $unit/u_clamp_egr_data egr_data 512 [expr {128 * $quarter}] 128]
+    if {$quarter == 1} {
+      set elements [concat [list u_slice$slice/egr_valid u_slice$slice/egr_flow] $elements]
+      set clamps [concat \
+        [clamp_list $slice $unit/u_clamp_egr_valid egr_valid 1] \
+        [clamp_list $slice $unit/u_clamp_egr_flow egr_flow 8] \
+        $clamps]
+    }
+    set_isolation outer_${slice}_$quarter -domain switched -applies_to outputs \
+      -elements $elements \
+      -isolation_supply always_on_supply -clamp_value 0 -location parent \
+      -isolation_signal $unit/u_outer_copy/q\[$quarter\] -isolation_sense low \
+      -instance $clamps
+  }
 
   set_isolation ingress_$slice -domain switched -applies_to outputs \
     -elements [list u_slice$slice/ing_ready] \
@@ -99,7 +121,9 @@ foreach slice {4 5 6 7} {
 # Timing repair may resize a clamp, so every drive strength of the AND gate
 # in the two threshold voltages that the top uses is allowed.
 use_interface_cell clamps -domain switched \
-  -strategy {outer_4 ingress_4 inner_4 ready_4 outer_5 ingress_5 inner_5 ready_5
-             outer_6 ingress_6 inner_6 ready_6 outer_7 ingress_7 inner_7 ready_7} \
+  -strategy {outer_4_0 outer_4_1 outer_4_2 outer_4_3 ingress_4 inner_4 ready_4
+             outer_5_0 outer_5_1 outer_5_2 outer_5_3 ingress_5 inner_5 ready_5
+             outer_6_0 outer_6_1 outer_6_2 outer_6_3 ingress_6 inner_6 ready_6
+             outer_7_0 outer_7_1 outer_7_2 outer_7_3 ingress_7 inner_7 ready_7} \
   -lib_cells {AND2x2_ASAP7_75t_R AND2x4_ASAP7_75t_R AND2x6_ASAP7_75t_R
               AND2x2_ASAP7_75t_L AND2x4_ASAP7_75t_L AND2x6_ASAP7_75t_L}

@@ -47,18 +47,22 @@ module voq_top_isolation (
   output logic [31:0]  slice_cfg_wdata
 );
 
-  logic outer_pass;
-  logic inner_pass;
+  logic [3:0] outer_pass;
+  logic       inner_pass;
 
-  // Local copies of the centre stage of the sequencer's controls: one in the
-  // north strip for the outer clamps, the others in the channel beside the
-  // inner edge and the slice's clock gate. The core reset port clears them,
-  // and like the sequencer's flops they hold in test mode.
-  voq_top_copy #(.WIDTH(1)) u_outer_copy (
+  // Local copies of the centre stage of the sequencer's controls: four in
+  // the north strip for the outer clamps, the others in the channel beside
+  // the inner edge and the slice's clock gate. The core reset port clears
+  // them, and like the sequencer's flops they hold in test mode. The outer
+  // clamps span the slice's whole outer edge, so each quarter of them has a
+  // copy of its own beside it: bit k enables egr_data[128k+127:128k], and
+  // bit 1 also egr_valid and egr_flow, whose pins sit between bits 255 and
+  // 256 of the edge. All four take the same value in the same cycle.
+  voq_top_copy #(.WIDTH(4)) u_outer_copy (
     .clk     (clk),
     .clear_n (clear_n),
     .hold    (test_mode),
-    .d       (~isolate),
+    .d       ({4{~isolate}}),
     .q       (outer_pass)
   );
 
@@ -73,17 +77,17 @@ module voq_top_isolation (
   // clamps on the outer edge; the ingress gate closes ready and valid
   voq_clamp u_clamp_egr_valid (
     .data_in  (slice_egr_valid),
-    .enable   (outer_pass),
+    .enable   (outer_pass[1]),
     .data_out (port_egr_valid)
   );
 
   voq_clamp #(.WIDTH(8)) u_clamp_egr_flow (
     .data_in  (slice_egr_flow),
-    .enable   (outer_pass),
+    .enable   (outer_pass[1]),
     .data_out (port_egr_flow)
   );
 
-  voq_clamp #(.WIDTH(512)) u_clamp_egr_data (
+  voq_clamp #(.WIDTH(512), .GROUPS(4)) u_clamp_egr_data (
     .data_in  (slice_egr_data),
     .enable   (outer_pass),
     .data_out (port_egr_data)
