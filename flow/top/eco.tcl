@@ -149,6 +149,7 @@ proc pad_input_legs {name corner margin judge ends} {
         }
       }
 
+
       if {$pick ne ""} {
         if {![dict exists $chosen $pick] || [dict get $chosen $pick] ne $cell
             && [lsearch $pad_cells $cell] > [lsearch $pad_cells [dict get $chosen $pick]]} {
@@ -458,6 +459,75 @@ for {set round 1} {$round <= 3} {incr round} {
   }
 }
 puts "eco: [dict size $swapped] cells at low threshold"
+
+# hold by threshold voltage
+# Flat timing across both levels counts the input ports' budgets from the
+# mean arrival over both levels' registers, and reads hold on the credit
+# legs from sch_rx_data about 7 ps worse than this session, where the pads
+# above leave them at 2 to 5 ps since their setup cannot pay for the
+# smallest delay cell (runs/top_route_9.rst). Paths from the input ports
+# that come within the margin of hold at FF, in the functional or the shift
+# mode, take the regular-threshold twin of each low-threshold cell on their
+# worst path, one cell at a time from the port on. A swap stays only while
+# every output of the cell keeps the setup reserve at SS in the functional
+# mode. The twins have the same outline and pins, so no wire changes.
+set hold_swap_margin 14
+set hold_swapped {}
+for {set round 1} {$round <= 3} {incr round} {
+  set candidates {}
+  set near 0
+  foreach sdc [list $::env(SHIFT_SDC) $::env(FUNC_SDC)] {
+    read_sdc $sdc
+    set paths [find_timing_paths -from [all_inputs -no_clocks] -path_delay min -corner FF \
+      -group_path_count 500 -endpoint_path_count 1 -slack_max $hold_swap_margin]
+    incr near [llength $paths]
+    foreach path $paths {
+      foreach pin [[$path path] pins] {
+        if {[$pin is_top_level_port]} {
+          continue
+        }
+        set inst [$pin instance]
+        set name [get_full_name $inst]
+        set cell [$inst liberty_cell]
+        if {$cell eq "NULL" || [dict exists $swapped $name] || [dict exists $hold_swapped $name]
+            || [lsearch -exact $candidates $name] >= 0} {
+          continue
+        }
+        set db_inst [sta::sta_to_db_inst $inst]
+        if {![regexp {^(.*)_ASAP7_75t_L$} [get_name $cell] -> base] || [[$db_inst getMaster] isSequential]
+            || [$db_inst isDoNotTouch] || [get_lib_cells -quiet */${base}_ASAP7_75t_R] eq ""} {
+          continue
+        }
+        lappend candidates $name
+      }
+    }
+  }
+  # the functional constraints stay loaded for the setup test and after
+  set kept 0
+  foreach name $candidates {
+    set master [get_name [[get_cells $name] liberty_cell]]
+    regexp {^(.*)_ASAP7_75t_L$} $master -> base
+    replace_cell [get_cells $name] [get_lib_cells */${base}_ASAP7_75t_R]
+    set pays 1
+    foreach pin [get_pins -of_objects [get_cells $name] -filter "direction == output"] {
+      if {[get_property $pin slack_max] < $setup_reserve} {
+        set pays 0
+      }
+    }
+    if {$pays} {
+      dict set hold_swapped $name $master
+      incr kept
+    } else {
+      replace_cell [get_cells $name] [get_lib_cells */$master]
+    }
+  }
+  puts [format "eco: hold vt round %d, %d paths within %d ps, %d of %d cells swapped" $round $near \
+    $hold_swap_margin $kept [llength $candidates]]
+  if {$kept == 0} {
+    break
+  }
+}
+puts "eco: [dict size $hold_swapped] cells at regular threshold for hold"
 
 write_db $::env(BUILD)/eco.odb
 write_def $::env(BUILD)/eco.def
