@@ -599,7 +599,12 @@ Ingress gate
 
 The ingress of slice i passes through the top without a register. ``ing<i>_ready`` at
 the top port is the slice's ``ing_ready`` gated by the top, and ``ing<i>_valid`` reaches
-the slice gated by the same signal in the same cycle. When the gate is closed the port
+the slice gated by the same signal in the same cycle. ``ing<i>_flow`` and ``ing<i>_data``
+reach the slice without a gate, and are ignored in every cycle in which no cell is
+taken, whatever their values. The low-load power figure of the plan (Idle power) holds
+them at their last value while ``ing<i>_valid`` is 0, as an upstream does whose cell
+register loads only with a cell; an upstream that changes them without valid costs the
+power that the plan gives for that case, and no function. When the gate is closed the port
 shows ``ing<i>_ready`` = 0 and the slice sees no valid, so no cell is taken or stored.
 The gate of every slice is a flop that ``rst_core_n`` clears asynchronously, so
 ``ing<i>_ready`` falls with ``rst_core_n`` and no cell is taken on the first edge of a

@@ -301,6 +301,7 @@ module voq_top_tb;
   bit     down_pending = 0;
 
   bit     offering    [SLICES];
+  bit     hold_idle_buses = 0;
   int     offer_seq   [SLICES];
   int     next_seq    [SLICES][FLOWS];
   bit     ready_seen  [SLICES];
@@ -680,7 +681,7 @@ module voq_top_tb;
         offer_seq[s] = next_seq[s][flow];
         ing_flow[s] <= 8'(flow);
         ing_data[s] <= voq_top_ref::cell_data(s, flow, offer_seq[s]);
-      end else if (!offering[s]) begin
+      end else if (!offering[s] && !hold_idle_buses) begin
         ing_flow[s] <= 8'($urandom);
         for (int k = 0; k < 16; k++)
           ing_data[s][32 * k +: 32] <= $urandom;
@@ -1280,11 +1281,15 @@ module voq_top_tb;
                      window_cycles, in_total, out_total, 8 * window_cycles));
     drain();
 
-    // empty buffer, all slices on, for the idle power figure
+    // empty buffer, all slices on, for the idle power figure: the upstream
+    // holds ing_flow and ing_data while ing_valid is 0, as the low-load rule
+    // of the integration notes asks
+    hold_idle_buses = 1;
     wait_cycles(20);
     $display("FIGURE idle_start_ns %0.1f", $realtime);
     wait_cycles(1000);
     $display("FIGURE idle_end_ns %0.1f", $realtime);
+    hold_idle_buses = 0;
     final_checks();
   endtask
 
