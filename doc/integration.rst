@@ -339,30 +339,29 @@ each reaches its synchronizer beside its pin within 500 ps, and ``rst_core_n`` c
 the copies of the sequencer's controls within 2 ns. ``test_mode`` and ``scan_en`` are
 static in the functional modes and held by case analysis.
 
-On top_route_8 the block passes sign-off's slack and electrical checks, each run on its
-own, with +7.7 ps of setup and +5.3 ps of hold over every mode and corner, and meets
-every port budget. Flat timing across both levels (``make top-flat-timing``) gives the
-following on the same layout.
+On top_route_9 the block passes sign-off's slack and electrical checks, each run on its
+own, with +6.0 ps of setup and +2.1 ps of hold over every mode and corner, and meets
+every port budget. Flat timing across both levels (``make top-flat-timing``) passes on
+the same layout.
 
-.. list-table:: Flat timing, top_route_8
+.. list-table:: Flat timing, top_route_9
    :header-rows: 1
    :widths: 30 70
 
    * - Check
      - Slack
    * - Setup, ``func``, SS
-     - -3.0 ps at ``egr4_data[9]`` and nine more egress ports of slice 4
+     - +14.6 ps
    * - Setup, ``func_sw_off``, SS
-     - +13.5 ps
+     - +7.7 ps
    * - Setup, ``shift``, SS
-     - +410.9 ps
-   * - Hold, FF
-     - +5.7 ps
+     - +411.7 ps
+   * - Hold, ``func`` / ``func_sw_off`` / ``shift``, FF
+     - +3.6 / +2.4 / +3.6 ps
 
-The failing path runs from the clamps' enable copy of slice 4 through twelve buffers
-to its 522 outer clamps. Flat timing counts the 500 ps budget from the mean arrival of
-both levels' registers, and the top's own sign-off, which counts it from the top's
-registers, passes the same ports by more than 25 ps.
+The tightest paths are the credit legs from ``sch_rx_data`` into ``u_sch_rx``, where the
+credit sum meets setup and the lane compare meets hold at the same registers. Flat
+timing counts the port budgets from the mean arrival over both levels' registers.
 
 Resets and power-up
 ===================
