@@ -190,8 +190,8 @@ Power
 =====
 
 The power of the whole buffer was taken on the final netlists and parasitics of
-top_route_8 and the slice, at SS in the ``func`` mode, with the activity of the top's
-workload at 8 cells in and out per cycle (buffer_power_2). The memories have typical
+top_route_9 and the slice, at SS in the ``func`` mode, with the activity of the top's
+workload at 8 cells in and out per cycle (buffer_power_3). The memories have typical
 views only, so every figure is an estimate.
 
 .. list-table:: Power of one block by rail
@@ -203,33 +203,36 @@ views only, so every figure is an estimate.
      - Memories
      - Total
    * - Full load, ``VDD``
-     - 68.92 mW
+     - 69.00 mW
      - 254.94 mW
-     - 323.86 mW
+     - 323.94 mW
    * - Full load, ``VDD_SW``
-     - 52.94 mW
+     - 52.93 mW
      - 254.93 mW
-     - 307.87 mW
+     - 307.86 mW
    * - Full load, both
-     - 121.86 mW
+     - 121.93 mW
      - 509.87 mW
-     - 631.73 mW
+     - 631.80 mW
    * - Idle, ``VDD``
-     - 17.93 mW
+     - 9.85 mW
      - 9.80 mW
-     - 27.72 mW
+     - 19.64 mW
    * - Idle, ``VDD_SW``
-     - 8.40 mW
+     - 4.60 mW
      - 9.80 mW
-     - 18.19 mW
+     - 14.39 mW
    * - Idle, both
-     - 26.32 mW
+     - 14.45 mW
      - 19.59 mW
-     - 45.91 mW
+     - 34.04 mW
 
-Idle standard-cell power is 21.60% of full load, above the specification's 15%. The
-testbench drives new data on every ingress port in its idle window without valid, and
-the top's ingress registers load it in every cycle.
+Idle standard-cell power is 11.85% of full load, within the specification's 15%. The
+idle figure assumes that the upstream holds ``ing<i>_flow`` and ``ing<i>_data`` while
+``ing<i>_valid`` is 0, as the interface document states: the buses reach the slices'
+pins through the top without a register. An upstream that drives new data on them in
+every idle cycle raises the figure to 21.60% (buffer_power_2, top_route_8), about 12 mW
+more at SS.
 
 Clocks
 ======

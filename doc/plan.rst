@@ -1211,8 +1211,15 @@ at SS and the idle window 1.40 mW, 9.84% of full load, half of it in the clock t
 (``runs/slice_power_1.rst``, estimate). The slice's power at the workload, memories
 included, is 106.95 mW at SS (``runs/slice_signoff_1.rst``).
 
+The ingress buses reach the slices' pins without a register in the top, through the
+top's port and repair buffers. The interface document therefore states that the
+low-load figure holds ``ing<i>_flow`` and ``ing<i>_data`` at their last value while
+``ing<i>_valid`` is 0, as an upstream does whose cell register loads only with a cell.
+Gating the buses by valid at the ports was the other way, at the cost of a gate and a
+valid fan-out of 512 in every ingress leg's budget of 450 ps; it was not taken.
+
 For the whole buffer, the top's workload on the final netlists of both levels
-(``make buffer-power``, ``runs/buffer_power_2.rst``, top_route_8, estimate) gives:
+(``make buffer-power``, ``runs/buffer_power_3.rst``, top_route_9, estimate) gives:
 
 .. list-table:: Power of the whole buffer at SS (estimate)
    :header-rows: 1
@@ -1223,29 +1230,27 @@ For the whole buffer, the top's workload on the final netlists of both levels
      - Memories
      - Total
    * - Full load, ``VDD``
-     - 68.92 mW
+     - 69.00 mW
      - 254.94 mW
-     - 323.86 mW
+     - 323.94 mW
    * - Full load, ``VDD_SW``
-     - 52.94 mW
+     - 52.93 mW
      - 254.93 mW
-     - 307.87 mW
+     - 307.86 mW
    * - Idle, ``VDD``
-     - 17.93 mW
+     - 9.85 mW
      - 9.80 mW
-     - 27.72 mW
+     - 19.64 mW
    * - Idle, ``VDD_SW``
-     - 8.40 mW
+     - 4.60 mW
      - 9.80 mW
-     - 18.19 mW
+     - 14.39 mW
 
-Idle standard-cell power is 26.32 mW, 21.60% of the 121.86 mW at full load, above the
-limit. Each slice keeps 2.10 mW at idle, as planned, but the top keeps 9.53 of its
-16.00 mW. The testbench drives new data on the ingress buses without valid in its idle
-window, and the data passes the top's port buffers and the hold buffers of the ingress
-legs on its way to the slices' pins. Held buses gave 11.59%
-(``runs/buffer_power_1.rst``). Either the idle stimulus follows a rule of the interface
-for data without valid, or the ingress legs are gated by valid. Both are open.
+Idle standard-cell power is 14.45 mW, 11.85% of the 121.93 mW at full load, within the
+limit. The top keeps 5.25 of its 16.09 mW at idle and each slice 1.15 mW. An upstream
+that drives new data on the buses without valid in every idle cycle raises the figure
+to 21.60% (``runs/buffer_power_2.rst``, top_route_8): the data passes the top's port
+buffers and the hold buffers of the ingress legs and toggles the slices' input pins.
 
 Cell types
 ==========
