@@ -2,7 +2,7 @@
 Hand-off views
 ==============
 
-.. |release| replace:: slice_signoff_4 for ``voq_slice`` and top_route_8 (whole run top_signoff_3) for ``voq_top``
+.. |release| replace:: slice_signoff_5 for ``voq_slice`` and top_route_9 (whole run top_signoff_4) for ``voq_top``
 
 The hand-off holds the views of both levels that chip integration needs, one folder a
 level, ``build/handoff/voq_slice`` and ``build/handoff/voq_top``. They are written by
@@ -12,8 +12,7 @@ target prints every file of both folders with its size and fails when one is mis
 or empty. The views are build outputs and are never committed.
 
 The views of this hand-off come from the layouts of |release|, both of commit
-``b2a3298``. The slice is signed off. The verdict of the top's whole run is given in the
-README (Status section).
+``e4a58a5``. Both levels are signed off (SIGNOFF PASS in both runs).
 
 Building
 ========
@@ -136,7 +135,7 @@ The views leave out the following.
 * The kit has one set of extraction rules, which sign-off also uses at every corner. The
   flow therefore writes one SPEF a level, and it serves SS, TT and FF alike. The top's
   clock-tree stage writes an SS and an FF SPEF. They were identical in top_eco_1 and
-  have not been compared on top_route_8.
+  have not been compared on top_route_9.
 * The Liberty views cover the ``func`` mode only. ``func_sw_off`` and ``shift`` are given
   by their SDC alone.
 * The Liberty views hold no power data.
@@ -155,4 +154,4 @@ The views leave out the following.
   against such a register by hand (integration notes, Port budgets).
 * IR maps and the power figures are not in the folders. The figures are in the
   integration notes (Supplies and bumps, Power), and the maps of the drop at 1.25 times
-  full load are in ``runs/`` with the record ir_125_2.
+  full load are in ``runs/`` with the record ir_125_3.

@@ -52,9 +52,9 @@ handshake connect on the west edge.
        252.2 um), with ``scan_in`` and ``scan_out`` spread between them over y = 107.8
        to 267.5 um
 
-The positions were read from the layout of top_eco_1. The die of top_route_8 is 1 um
-narrower at the east end, which moves the east pins 1 um west and leaves every
-coordinate in the table as it is.
+The positions were read from the layout of top_eco_1. The die of top_route_9, as that
+of top_route_8, is 1 um narrower at the east end, which moves the east pins 1 um west
+and leaves every coordinate in the table as it is.
 
 The block routes signals on M1 to M7, and M8 and M9 carry its power mesh. The LEF
 abstract blocks M1 to M9 over the whole outline, so the chip routes no signal across
@@ -84,7 +84,7 @@ Both rails are at the same voltage, so no level shifter is needed and none of th
 slices retains state. Every output of slices 4 to 7 passes an AND-gate clamp in the
 always-on rows of the top, enabled by the sequencer, and holds 0 while they are
 isolated. The UPF (``doc/power.upf``) states the two domains, their two power states
-and this isolation. On top_route_8 each of the 2,336 switched outputs reaches its named
+and this isolation. On top_route_9 each of the 2,336 switched outputs reaches its named
 clamp before any other cell (``make top-upf-check``). The clamps and the nets into them
 are held out of timing repair from the floorplan on, so no buffer on ``VDD`` takes an
 input from a switched slice.
@@ -147,7 +147,7 @@ The specification's drop limit is 3% a rail at 1.25 times full-load power. It is
 counted from the bumps, so the package and the board are not in it. The drops of the
 two levels add, and the limit is shared as 2.5% for the top and 0.5% for the slice.
 
-.. list-table:: Static drop at 1.25 times full load (ir_125_2, estimate)
+.. list-table:: Static drop at 1.25 times full load (ir_125_3, estimate)
    :header-rows: 1
    :widths: 32 17 17 17 17
 
@@ -157,9 +157,9 @@ two levels add, and the limit is shared as 2.5% for the top and 0.5% for the sli
      - Sum
      - Limit
    * - ``VDD``
-     - 1.97%
+     - 2.06%
      - 0.32%
-     - 2.29%
+     - 2.38%
      - 3.0%
    * - ``VDD_SW``
      - 1.25%
@@ -167,21 +167,21 @@ two levels add, and the limit is shared as 2.5% for the top and 0.5% for the sli
      - 1.56%
      - 3.0%
    * - ``VSS``
-     - 1.31%
+     - 1.26%
      - 0.29%
-     - 1.60%
+     - 1.55%
      - 3.0%
    * - ``VDD`` with ``VDD_SW`` off
-     - 1.97%
+     - 2.06%
      - 0.32%
-     - 2.29%
+     - 2.38%
      - 3.0%
 
-The figures come from the final layouts of top_route_8 and slice_signoff_4. In the
-top's analysis each slice draws 70.17 mW (1.25 times 56.14 mW) and the top's own cells
-20.08 mW. These are the drop figures for integration. Sign-off's own drop check at the
-workload's power runs in the whole run top_signoff_3. At the workload's power ``VDD``
-drops 1.22% with ``VDD_SW`` off (``make top-ir-sw-off`` on top_route_8).
+The figures come from the final layouts of top_route_9 and the slice. In the top's
+analysis each slice draws 70.17 mW (1.25 times 56.14 mW) and the top's own cells
+20.19 mW. These are the drop figures for integration. Sign-off's own drop check at the
+workload's power runs in the whole run top_signoff_4. At the workload's power ``VDD``
+drops 1.09% with ``VDD_SW`` off (``make top-ir-sw-off`` on top_route_9).
 
 The two instances need separate ``VDD_SW`` rails, each with its own regulator, because
 each sequencer must see its own rail's power good fall before it powers up again.
@@ -259,10 +259,10 @@ Clocks
 only at a ``clk_core`` edge that ends a cycle with ``ctrl_phase`` = 1.
 
 The clock tree inside the block balances the top's registers with the slices'. On
-top_route_8 the arrivals over the registers of both levels are as follows
+top_route_9 the arrivals over the registers of both levels are as follows
 (``make top-clock-arrivals``, without derates).
 
-.. list-table:: Clock arrivals over both levels' registers, top_route_8
+.. list-table:: Clock arrivals over both levels' registers, top_route_9
    :header-rows: 1
    :widths: 20 40 40
 
@@ -270,14 +270,14 @@ top_route_8 the arrivals over the registers of both levels are as follows
      - Spread
      - Top's mean less the slices'
    * - SS
-     - 68.7 ps
-     - -2.2 ps
-   * - FF
-     - 64.2 ps
+     - 63.0 ps
      - +4.2 ps
+   * - FF
+     - 44.2 ps
+     - +6.9 ps
 
 The timing views give the insertion from the ``clk_core`` pin, derated and depending on
-the pin's slew. It has not been read from the views of top_route_8.
+the pin's slew. It has not been read from the views of top_route_9.
 
 Port budgets
 ============
@@ -382,7 +382,7 @@ At power-on, with ``VDD`` up:
 1. ``clk_core`` runs, ``test_mode`` is 0 and both resets are low. The reset port clears
    the copies of the sequencer's controls at once, so every slice is in reset and
    slices 4 to 7 are isolated. From the first ``clk_core`` edge of the reset,
-   ``pwr_sw_en`` is 0 and no control output is unknown (reset check on top_route_8).
+   ``pwr_sw_en`` is 0 and no control output is unknown (reset check on top_route_9).
 2. ``rst_ctrl_n`` is released, then ``rst_core_n``. The testbench holds both low for 6
    cycles and ``rst_core_n`` for 10 more. The interface sets no shortest assertion, and
    none shorter than this has been simulated.
@@ -452,14 +452,14 @@ mode, so shifting neither clamps the chains nor toggles the regulator.
      - ``VDD_SW``
 
 The chains hold 43,389 flops in all, and a shift through every chain passes on the
-final netlists of top_route_8 and the slice. Before chains 8 to 15 are used, slices 4
+final netlists of top_route_9 and the slice. Before chains 8 to 15 are used, slices 4
 to 7 must be powered up and in ``ON`` in the functional mode, and ``test_mode`` raised
 after that, because the sequencer holds its state in test mode. After a core reset in
 test mode the slices stay in reset and slices 4 to 7 stay off.
 
 Each slice has a memory BIST controller that runs March C- over its 19 macros in turn.
 It is started and read through the slice registers over AXI4-Lite, in the functional
-mode. In a simulation of the final netlists of top_route_8 and the slice, driven at the
+mode. In a simulation of the final netlists of top_route_9 and the slice, driven at the
 block's ports as in top_bist_1, all 152 macros pass (``make top-bist``).
 
 .. list-table:: BIST registers of slice i (byte addresses)
@@ -519,15 +519,14 @@ Views
 Status
 ======
 
-The slice is signed off. Its whole run slice_signoff_4 rebuilt the layout of
-slice_signoff_3 by ``make signoff`` from a clean checkout of commit ``b2a3298`` and
-ended in SIGNOFF PASS, with +50.5 ps of setup, +5.7 ps of hold and 106.97 mW at SS on
-the workload (estimate). The slice has 28,516 cells at synthesis and covers 37,003 um2.
+Both levels are signed off. One ``make signoff`` from a clean checkout of commit
+``e4a58a5`` rebuilt both layouts and ended in SIGNOFF PASS at each level. The slice's
+run slice_signoff_5 has +50.5 ps of setup, +5.7 ps of hold and 106.97 mW at SS on the
+workload (estimate); the slice has 28,516 cells at synthesis and covers 37,003 um2.
 
-The top's layout is top_route_8, from the same commit. Its whole sign-off run is
-top_signoff_3, and the verdict is given in the README (Status section). The project's
-own checks pass on top_route_8: scan shift, reset, clamp simulation, memory BIST, power
-intent and SLVT share (0% at both levels). Flat timing at slice 4's egress ports (Port
-budgets) and the idle power of the whole buffer (Power) miss their targets and stand in
-``signoff/pending`` with their figures, as does the top's constraint audit, a fault of
-the sign-off command.
+The top's layout is top_route_9, and its run top_signoff_4 passes every check of the
+sign-off command, the constraint audit and DRC included, with +6.0 ps of setup and
++2.1 ps of hold. The project's own checks pass on the same layouts: flat timing across
+both levels, scan shift, reset, clamp simulation, memory BIST, power intent, the clamps
+by name, clock arrivals and SLVT share (0% at both levels). ``signoff/pending`` is
+empty.

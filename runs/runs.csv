@@ -55,3 +55,5 @@ top_signoff_3,voq_top,signoff,7.7,0,5.3,0,0,7337.6,,,clean make signoff of b2a32
 top_route_9,voq_top,final,,,,0,,,,,layout of e4a58a5: four outer enable copies per switched slice; ECO hold threshold step (21 cells); sign-off setup +6.0 ps hold +2.1 ps (slack and electrical only); flat func +14.6 ps func_sw_off +7.7 ps hold +2.4 ps; UPF and isolation checks pass
 buffer_power_3,voq_top,final,,,,,,,,,whole buffer on top_route_9 and the slice of slice_signoff_5: full load cells 121.93 mW memories 509.87 mW; idle cells 14.45 mW = 11.85% (passes 15%); upstream holds ingress buses without valid; estimate
 ir_125_3,voq_top,final,,,,,,,,,drop at 1.25 x full load on top_route_9: top VDD 2.06% VDD_SW 1.25% VSS 1.26% (VDD_SW off 2.06%); slice 0.32%/0.29%; sums 2.38% 1.56% 1.55%; bad cases fail
+slice_signoff_5,voq_slice,signoff,50.5,0,5.7,0,0,4980.1,56.1,37144,clean make signoff of e4a58a5: SIGNOFF PASS (27 passed); same layout as slice_signoff_4; recorded
+top_signoff_4,voq_top,signoff,6.0,0,2.1,0,0,7122.9,86.1,63992,clean make signoff of e4a58a5 on top_route_9: SIGNOFF PASS (28 passed; constraint audit passes in about 2 h 40 min a mode); DRC 0 in 719 windows; die 355805 um2; IR 1.79/1.95/1.97%; flat timing and every project check pass; recorded

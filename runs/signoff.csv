@@ -36,12 +36,17 @@ voq_top,bench_ingress_cells_per_cycle,8
 voq_top,bench_queues_emptied_with_grants_in_flight,394
 voq_top,bench_steady_end_ns,2267.9
 voq_top,bench_steady_start_ns,1155.9
-voq_top,cell_area_um2,7337.57
+voq_top,cell_area_um2,7122.9
 voq_top,core_area_um2,352362
 voq_top,die_area_um2,355805
-voq_top,hold_slack_ns,0.005335
+voq_top,excepted_endpoints,6832
+voq_top,exceptions,15
+voq_top,hold_slack_ns,0.00215
+voq_top,max_delays_ns,2.5
+voq_top,multicycles,3
 voq_top,period_ns,1.111
-voq_top,power_mw,460.544
-voq_top,setup_slack_ns,0.007695
-voq_top,synth_cells,24270
-voq_top,wire_length_um,750011
+voq_top,power_mw,459.867
+voq_top,setup_slack_ns,0.005981
+voq_top,synth_cells,24280
+voq_top,timed_endpoints,37487
+voq_top,wire_length_um,737123
