@@ -204,6 +204,43 @@ dict with m7 {
   }
 }
 
+# The drop analysis attaches a slice's current where its pins cross the
+# slice's centre line, and a run of M6 pin from there to the nearest M7 strap
+# cost up to 2.5 mV. Each slice gets a power and a ground strap on that line,
+# in the gap of the pattern around it, shifted from the pattern in whole M7
+# tracks.
+set track 0.064
+set width [dict get $m7 width]
+set quarter [expr {[dict get $m7 pitch] / 4}]
+set spacing 0.072
+set pair_step [expr {int(ceil(($width + $spacing) / $track - 1e-6))}]
+set pair_width [expr {$pair_step * $track + $width}]
+foreach index [dict keys $slice_boxes] {
+  set box [dict get $slice_boxes $index]
+  set centre [expr {([microns [$box xMin]] + [microns [$box xMax]]) / 2}]
+  set pattern [expr {$core_left + [dict get $m7 offset]}]
+  set left [expr {$pattern + floor(($centre - $pattern) / $quarter) * $quarter}]
+  set best {}
+  foreach neighbour [list [expr {$left - $quarter}] $left] {
+    for {set step $pair_step} {$neighbour + $step * $track + $pair_width + $spacing <= $neighbour + $quarter + 1e-6} {incr step} {
+      set x [expr {$neighbour + $step * $track}]
+      if {$best eq "" || abs($x + $pair_width / 2 - $centre) < abs([lindex $best 0] + $pair_width / 2 - $centre)} {
+        set best [list $x]
+      }
+    }
+  }
+  set x [lindex $best 0]
+  set ground [expr {$x + $pair_step * $track}]
+  if {$index < 4} {
+    strap VDD M7 $x $south_bottom [expr {$x + $width}] $south_top
+    strap VSS M7 $ground $south_bottom [expr {$ground + $width}] $south_top
+  } else {
+    strap VDD_SW M7 $x [expr {$switched_bottom + $split_gap / 2}] [expr {$x + $width}] [expr {$switched_top - $split_gap / 2}]
+    strap VSS M7 $ground $switched_bottom [expr {$ground + $width}] $switched_top
+  }
+  puts [format "pdn: slice %d centre %.3f um, M7 pair at %.3f and %.3f um" $index $centre $x $ground]
+}
+
 dict with m8 {
   for {set y [expr {$core_bottom + $offset}]} {$y + $pitch / 2 + $width < $strip_bottom} {set y [expr {$y + $pitch}]} {
     horizontal_power M8 $y [expr {$y + $width}]
