@@ -2,7 +2,7 @@ source [file join [file dirname [info script]] libraries.tcl]
 set_thread_count 4
 set output $::env(OUTPUT)
 file mkdir $output
-read_db $::env(BUILD)/final.odb
+read_def $::env(BUILD)/final.def
 read_sdc $::env(SDC)
 read_spef $::env(BUILD)/final.spef
 

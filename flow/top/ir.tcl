@@ -3,7 +3,7 @@ set_thread_count 4
 set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "place"}]
 set output [expr {[info exists ::env(OUTPUT)] ? $::env(OUTPUT) : $::env(BUILD)}]
 file mkdir $output
-read_db $::env(BUILD)/$stage.odb
+read_def $::env(BUILD)/$stage.def
 read_sdc $::env(SDC)
 source $platform/setRC.tcl
 
@@ -121,8 +121,8 @@ foreach net $nets {
   set vsrc [open $stem.vsrc w]
   foreach source [dict get $sources $net] {
     lassign $source x y size
-    # an octagon as wide as the bump
-    puts $vsrc "$x,$y,[expr {$size / (1 + sqrt(2))}],$rail"
+    # the bump's whole pad
+    puts $vsrc "$x,$y,$size,$rail"
   }
   close $vsrc
   analyze_power_grid -net $net -vsrc $stem.vsrc -voltage_file $stem.voltage.csv -error_file $stem.errors.rpt
