@@ -360,8 +360,12 @@ gave the findings below. They changed the specification and were reviewed in the
      - The top's ``VDD`` drops 2.15% at the north half of the west end, against the top's
        2.0%, where the bump map gives the column's bumps to ``VDD_SW``.
      - Minor
-     - Open. A ``VDD`` bump in that column or a wider ``VDD`` strap along the west end.
-     - Drop check (``runs/top_checks_1.rst``)
+     - A power bump is ``VDD_SW`` only where its pad lies over the north row within its
+       ends, so the west end has ``VDD`` bumps of its own (step A of the grid fix in
+       top_ir_3). On the grid of step C ``VDD`` drops 1.78% at sign-off (ir_4), worst in
+       ``u_slice1``, and 1.01% in the check with ``VDD_SW`` off.
+     - Drop check and sign-off's drop (``runs/top_ir_3.rst``), top_signoff_4 (``VDD``
+       1.79%, 1.09% with ``VDD_SW`` off)
    * - D1
      - The column answer stages have no reset. A column whose slices never answer keeps
        the read data that its flops held at power-on, and the OR at the centre adds them

@@ -351,6 +351,95 @@ can still be taken in the first two cycles of ``DRAIN`` and is counted by ``sts_
 from the next cycle. The sequencer therefore makes the check from the sixth cycle of
 ``DRAIN`` on (a count of 5).
 
+Scheduler link
+--------------
+
+``u_sch_rx`` stands beside the link's pins at the east end and takes each ``sch_rx``
+word apart before its first register. The lane checks (valid, echo, destination in
+range, marker number), the merge of two lanes of one destination and the 9-bit sum of
+their counts are computed from the pins in the cycle in which the word is sampled, and
+``credit_valid``, ``credit_dest``, ``credit_amount`` and ``waiting`` are the first flops.
+The input budget of 550 ps leaves 1,111 - 550 - 30 = 531 ps for this logic.
+
+This keeps the credit path at the figures of the interface document. A credit word
+sampled in cycle r is in ``credit_amount`` in r + 1 and in the level flags of
+``u_credits`` in r + 2, and its first grant reaches the slice in r + 4 (Credits). An
+echo sampled in cycle e clears ``waiting`` in e + 1, and the ingress gates can open in
+e + 3 (Ingress gate). The counters' cycle behind the first flops holds the destination
+compare, the decrement of the amount, the 13-bit add with the grant as an inverted
+carry, the saturation and the level flags that the arbiter reads. On top_eco_1 this
+cycle missed flat setup in ``func_sw_off`` by 14.1 ps (``arrival_held`` into
+``one_value``) without the sum.
+
+The cost is a narrow window at one register. The long way through the sum and the
+short ways through the lane compare meet at the merge gate ahead of
+``credit_amount[7]``, and top_signoff_4 reads +6.0 ps of setup at SS
+(``sch_rx_data[2]``) and +2.1 ps of hold at FF (``sch_rx_data[50]``) there. On
+top_eco_1 the capture flops were clocked about 124 ps before the reference register at
+SS, which left the long way about 390 ps, while the short ways needed about 95 ps of
+delay at FF. A pad on a pin that both ways share takes its delay from the long way's
+setup. With a register at the pins every leg would be a pin, its buffer and a flop,
+and hold pads would stand on legs that carry no long path.
+
+Such a register needs 33 flops (``sch_rx_valid`` and each lane's valid, echo, six
+destination and eight count bits), since the fields that are 0 carry nothing. The lane
+checks and the sum then fill the cycle after it, and every credit and echo figure grows
+by one cycle.
+
+.. list-table:: Credit word sampled in cycle r, echo sampled in cycle e
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Event
+     - Now
+     - Register at the pins
+   * - ``credit_amount`` loaded
+     - r + 1
+     - r + 2
+   * - Level flags of ``u_credits``, the arbiter decides
+     - r + 2
+     - r + 3
+   * - First grant at the slice's ``gnt_*`` port
+     - r + 4
+     - r + 5
+   * - First egress cell of that grant
+     - r + 10
+     - r + 11
+   * - ``ing<i>_ready`` can be 1
+     - e + 3
+     - e + 4
+
+The interface document would change in both places, and the top's testbench with it.
+Its reference counts credits from r + 4 (``CREDIT_TO_GRANT``), and it fails a gate
+that is not open at e + 3 (``GATE_AFTER_ECHO``). The echo check could stay ahead of the
+register to keep e + 3, but the credit lanes behind the register would then need a copy
+of ``waiting`` one cycle late, so that the lanes of the echo word are still discarded.
+The counters' cycle could take the checks and the sum instead and keep r + 4, with the
+sum ahead of its 13-bit add in the cycle that missed on top_eco_1.
+
+The request loop is not touched. A lane update of cycle r is used by grants from r + 4
+on, lane 1 reports a grant two cycles after the slice samples it, and the recent-grant
+window (c - 5 to c - 1) and the deep threshold of six cells follow from these two
+figures alone. Credits enter the grant rule only as the condition that d holds one
+credit. The message model (Protocol models) delivers the link words in order but
+untimed, and lets the top spend a credit in the cycle after it takes the word, so a
+spend one cycle later is among the behaviours that it checked. Its four-cycle request
+loop, findings and counterexamples hold with the register. The discard of credits up
+to and including the echo word holds as long as the echo and credit lanes of one word
+pass the register together. The cancellation after a loss of ``VDD_SW`` counts arrivals
+and grants, not credits, and a word in the register pays a debt one cycle later, as a
+word still on the link does.
+
+Credits and cells in flight grow by one cycle's worth. A destination takes at most one grant a cycle,
+so to keep one grant a cycle for it the scheduler must have one more of its credits
+outstanding. The integration notes set no cap on outstanding credits, and the 12-bit
+counters keep their width, since a later credit never raises the count held. Each cell
+whose grant waits for its credit stays one cycle longer in its slice. In the workload,
+where each slice sends to four destinations in turn and the scheduler returns each
+credit 48 cycles after the arrival, about 12 cells of each destination wait for
+credits. One more cycle at a quarter cell a cycle adds a quarter cell a destination,
+one cell of a slice's 256 slots (estimate), so no memory grows.
+
 Register bus and status
 -----------------------
 

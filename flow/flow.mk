@@ -80,8 +80,8 @@ $(SLICE_BUILD)/final.gds: $(SLICE_BUILD)/gds.inputs $(SLICE_BUILD)/final.odb
 	  klayout -zz -r flow/slice/gds.py > $(SLICE_BUILD)/gds.log 2>&1
 
 $(SLICE_BUILD)/final.png: $(SLICE_BUILD)/final.odb flow/slice/picture.tcl
-	$(SLICE_ENV) DEF=$(SLICE_BUILD)/final.def IMAGE=$(abspath $@) IMAGE_WIDTH=1600 \
-	  $(PICTURE) flow/slice/picture.tcl > $(SLICE_BUILD)/picture.log 2>&1
+	$(SLICE_ENV) DEF=$(SLICE_BUILD)/final.def IMAGE=$(abspath $@) IMAGE_WIDTH=2000 \
+	  $(PICTURE_GUI) flow/slice/picture.tcl > $(SLICE_BUILD)/picture.log 2>&1
 
 # the views come from the last stage
 SLICE_VIEW_STAGE ?= final
