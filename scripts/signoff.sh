@@ -35,20 +35,35 @@ for check in slice-scan-shift slice-scan-shift-bad slice-xcheck slice-xcheck-bad
   $MAKE $check SLICE_CHECK_NETLIST=build/slice/final.v || echo $check >> "$failed"
 done
 
+# The top's sign-off runs beside the power and drop checks and the top's own
+# checks, which read only the final netlists, parasitics and DEF. Each of
+# those sessions pins four threads, so with the sign-off's jobs the run stays
+# within the machine.
 if ! grep -q '^top-layout$' "$failed" 2>/dev/null; then
-  stamp top sign-off
-  signoff run signoff/voq_top.toml -j "$JOBS" --record 2>&1 | tee build/signoff_voq_top.log
-  grep -q '^SIGNOFF PASS' build/signoff_voq_top.log || echo voq_top >> "$failed"
+  stamp top sign-off, beside the power, drop and top checks
+  signoff run signoff/voq_top.toml -j "$JOBS" --record > build/signoff_voq_top.log 2>&1 &
+  top_pid=$!
+
+  stamp power and drop
+  for check in buffer-power buffer-power-bad slice-ir-125 slice-ir-125-bad top-ir-125 top-ir-125-bad; do
+    $MAKE $check || echo $check >> "$failed"
+  done
+
   stamp top checks
   for check in top-scan-shift top-scan-shift-bad top-xcheck top-xcheck-bad top-clamp top-clamp-bad \
     top-slvt top-ir-sw-off top-ir-sw-off-bad top-flat-timing top-flat-timing-bad \
     top-clock-arrivals top-clock-arrivals-bad top-bist top-bist-bad top-upf-check top-upf-check-bad top-isolation-check top-isolation-check-bad; do
     $MAKE $check CLOCK_STAGE=final || echo $check >> "$failed"
   done
+
+  stamp waiting for the top sign-off
+  wait $top_pid
+  cat build/signoff_voq_top.log
+  grep -q '^SIGNOFF PASS' build/signoff_voq_top.log || echo voq_top >> "$failed"
 fi
 
 stamp hand-off views
-$MAKE handoff handoff-bad || echo handoff >> "$failed"
+$MAKE handoff handoff-bad POWER_RUN="make signoff of commit $(git rev-parse --short HEAD)" || echo handoff >> "$failed"
 
 stamp end
 if [ -s "$failed" ]; then echo "failed:"; cat "$failed"; exit 1; fi
