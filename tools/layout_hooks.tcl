@@ -31,3 +31,8 @@ proc repair_routed {platform hold_margin allow_setup_loss} {
 proc wiring_faults {} {
   return [check_wiring]
 }
+
+# exceptions that end on the given pins are taken back
+proc clear_exceptions_to {pins} {
+  unset_path_exceptions -to $pins
+}
