@@ -396,6 +396,33 @@ foreach pass {1 2} {
   report_mode shift_before_$pass
   pad_input_legs shift FF 30 noted [all_registers -clock clk_ctrl -data_pins]
   report_mode shift_padded_$pass
+
+  # scan inputs
+  # Chains cross between branches of the clock tree, and sign-off read hold
+  # into one scan input 6.4 ps worse than this session (-2.7 ps against
+  # +3.7 ps). A scan input within the margin at FF in shift takes a delay
+  # cell ahead of its pin. Only shift times a scan input, with about 400 ps
+  # of setup to spare, so the cell needs no setup test. The functional
+  # constraints' false path to the scan inputs stays when the shift
+  # constraints are read over them, so it is taken back first.
+  clear_exceptions_to [get_pins */SI]
+  set scan_margin 10
+  set scan_pads 0
+  foreach path [find_timing_paths -path_delay min -corner FF -group_path_count 2000 -endpoint_path_count 1 \
+      -slack_max $scan_margin] {
+    set pin [$path pin]
+    if {[$pin is_top_level_port] || ![string match */SI [get_full_name $pin]]} {
+      continue
+    }
+    set cell [pad_cell_for [expr {$scan_margin - [$path slack] * 1e12}] 1e9]
+    lappend touched_nets [get_full_name [get_nets -of_objects $pin]]
+    set pad [insert_buffer -buffer_cell [get_lib_cells */$cell] -load_pins $pin \
+      -buffer_name eco_scan_pad -net_name eco_scan_pad_net]
+    lappend new_pads [$pad getName]
+    incr scan_pads
+  }
+  puts "eco: pass $pass, $scan_pads scan inputs padded within $scan_margin ps"
+  report_mode shift_scan_padded_$pass
   set new_pads [lsort -unique $new_pads]
   puts "eco: pass $pass, [llength $new_pads] delay cells added"
   place_and_route_pads
