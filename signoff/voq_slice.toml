@@ -9,6 +9,12 @@ synth = "$layout/synth.v"
 def = "$layout/final.def"
 gds = "$layout/final.gds"
 
+# power and drop at sustained full load: the workload's steady window, in
+# which a cell enters and one leaves in every cycle
+[power]
+from_ns = "steady_start_ns"
+to_ns = "steady_end_ns"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/voq_slice_func.sdc"]

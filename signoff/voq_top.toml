@@ -14,12 +14,15 @@ synth = "$layout/synth.v"
 def = "$layout/final.def"
 gds = "$layout/final.gds"
 
-# Each slice draws its memories at the specification's power (8 x 4 + 2 x 2 +
-# 9 x 1 = 45 mW, every macro accessed every cycle) and its cells at the
-# 11.14 mW of its recorded run slice_signoff_3 (106.97 mW at SS on the
-# workload, less 95.83 mW of the memories' Liberty power), 56.14 mW in all.
+# Power and drop at sustained full load: the workload's steady window, with
+# eight cells in and eight out in every cycle. Each slice draws its memories
+# at the specification's power (8 x 4 + 2 x 2 + 9 x 1 = 45 mW, every macro
+# accessed every cycle) and its cells at the 13.30 mW of the busiest slice in
+# the whole buffer's steady window (buffer_power_4), 58.30 mW in all.
 [power]
-macro_mw.voq_slice = 56.14
+from_ns = "steady_start_ns"
+to_ns = "steady_end_ns"
+macro_mw.voq_slice = 58.30
 
 [[mode]]
 name = "func"
