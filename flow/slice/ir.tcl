@@ -40,7 +40,7 @@ foreach cell [get_cells *] {
     set power [expr {$scale * [lindex [sta::instance_power $cell [sta::cmd_scene]] 3]}]
     set cells_power [expr {$cells_power + $power}]
   }
-  set_pdnsim_inst_power -inst [get_full_name $cell] -power $power
+  set_pdnsim_inst_power -inst [[sta::sta_to_db_inst $cell] getName] -power $power
 }
 puts [format "slice ir: cells %.2f mW, memories %.2f mW, %.2f times full load" \
   [expr {$cells_power * 1e3}] [expr {$memories_power * 1e3}] $scale]

@@ -69,7 +69,7 @@ if {$scale != 1.0} {
       continue
     }
     set power [expr {$scale * [lindex [sta::instance_power $cell [sta::cmd_scene]] 3]}]
-    set_pdnsim_inst_power -inst [get_full_name $cell] -power $power
+    set_pdnsim_inst_power -inst [[sta::sta_to_db_inst $cell] getName] -power $power
     set top_power [expr {$top_power + $power}]
   }
   puts [format "ir: the top's cells draw %.2f mW, %.2f times their own" [expr {$top_power * 1e3}] $scale]
