@@ -4,6 +4,7 @@ set output $::env(OUTPUT)
 file mkdir $output
 read_def $::env(BUILD)/final.def
 read_sdc $::env(SDC)
+source $platform/setRC.tcl
 read_spef $::env(BUILD)/final.spef
 
 set block [ord::get_db_block]
