@@ -15,5 +15,6 @@ FLAT_STA := $(LAYOUT)
 # current of a slice or a memory where its supply pins cross its centre, as
 # sign-off's drop check does. The router's own solver spreads that current
 # over every strap crossing and read half of sign-off's figure on the same
-# top (runs/ir_125_4.rst).
-DROP := openroad -exit -no_init
+# top (runs/ir_125_4.rst). The instances' power comes from a router session
+# before it (tools/drop.sh).
+DROP := tools/drop.sh
