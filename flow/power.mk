@@ -69,12 +69,12 @@ SLICE_IR_ENV = $(SLICE_ENV) SDC=constraints/voq_slice_func.sdc IR_POWER_SCALE=$(
 busiest_slice = $$(awk -F'\t' '$$1 == "steady" && $$2 ~ /^u_slice/ && $$4 > most { most = $$4; part = $$2 } END { print part }' \
   $(POWER_BUILD)/buffer/buffer_power.tsv)
 
-$(POWER_BUILD)/ir_125_slice/ir.rpt: $(POWER_BUILD)/buffer/buffer_power.tsv $(SLICE_FINAL) flow/slice/ir.tcl
+$(POWER_BUILD)/ir_125_slice/ir.rpt: $(POWER_BUILD)/buffer/buffer_power.tsv $(SLICE_FINAL) flow/slice/ir.tcl flow/slice/ir_power.tcl
 	$(call have_database,$(SLICE_BUILD))
 	mkdir -p $(POWER_BUILD)/ir_125_slice
 	slice=$(busiest_slice); \
 	$(SLICE_IR_ENV) ACTIVITY_SCOPE=$(POWER_SCOPE)/$$slice OUTPUT=$(POWER_BUILD)/ir_125_slice \
-	  $(DROP) flow/slice/ir.tcl > $(POWER_BUILD)/ir_125_slice/ir.log 2>&1 \
+	  $(DROP) slice > $(POWER_BUILD)/ir_125_slice/ir.log 2>&1 \
 	  || { grep -E 'Error|slice ir:' $(POWER_BUILD)/ir_125_slice/ir.log; exit 1; }
 
 slice-ir-125: $(POWER_BUILD)/ir_125_slice/ir.rpt
@@ -88,13 +88,13 @@ slice-ir-125: $(POWER_BUILD)/ir_125_slice/ir.rpt
 	  END { exit failed }' $(POWER_BUILD)/ir_125_slice/ir.rpt
 
 # the top's straps eight times as far apart must fail on the slice's share
-slice-ir-125-bad: $(POWER_BUILD)/buffer/buffer_power.tsv $(SLICE_FINAL) flow/slice/ir.tcl
+slice-ir-125-bad: $(POWER_BUILD)/buffer/buffer_power.tsv $(SLICE_FINAL) flow/slice/ir.tcl flow/slice/ir_power.tcl
 	$(call have_database,$(SLICE_BUILD))
 	mkdir -p $(POWER_BUILD)/ir_125_slice_bad
 	status=0; slice=$(busiest_slice); \
 	$(SLICE_IR_ENV) ACTIVITY_SCOPE=$(POWER_SCOPE)/$$slice OUTPUT=$(POWER_BUILD)/ir_125_slice_bad \
 	  IR_LIMIT_PCT=$(IR_SLICE_LIMIT) IR_EDIT=tests/cases/ir_slice_sparse_feeds.tcl \
-	  $(DROP) flow/slice/ir.tcl > $(POWER_BUILD)/ir_125_slice_bad/ir.log 2>&1 || status=$$?; \
+	  $(DROP) slice > $(POWER_BUILD)/ir_125_slice_bad/ir.log 2>&1 || status=$$?; \
 	grep 'slice ir:' $(POWER_BUILD)/ir_125_slice_bad/ir.log; \
 	if [ $$status -eq 0 ] || ! grep -q 'above $(IR_SLICE_LIMIT)%' $(POWER_BUILD)/ir_125_slice_bad/ir.log; then \
 	  echo "the slice's drop check gave exit $$status with sparse feeds, a failed drop was expected"; exit 1; fi
@@ -105,14 +105,14 @@ slice-ir-125-bad: $(POWER_BUILD)/buffer/buffer_power.tsv $(SLICE_FINAL) flow/sli
 TOP_IR_ENV = $(TOP_ENV) STAGE=final IR_POWER_SCALE=$(IR_SCALE) ACTIVITY_VCD=$(POWER_WINDOWS)/steady.vcd \
   ACTIVITY_SCOPE=$(POWER_SCOPE)
 
-top-ir-125: $(POWER_WINDOWS)/steady.vcd $(TOP_FINAL) flow/top/ir.tcl $(POWER_BUILD)/ir_125_slice/ir.rpt
+top-ir-125: $(POWER_WINDOWS)/steady.vcd $(TOP_FINAL) flow/top/ir.tcl flow/top/ir_power.tcl $(POWER_BUILD)/ir_125_slice/ir.rpt
 	$(call have_database,$(TOP_BUILD))
 	mkdir -p $(POWER_BUILD)/ir_125_top $(POWER_BUILD)/maps
 	status=0; \
 	$(TOP_IR_ENV) MODE=func NETS="VDD VDD_SW VSS" SDC=constraints/voq_top_func.sdc IR_LIMIT_PCT=$(IR_TOP_LIMIT) \
-	  OUTPUT=$(POWER_BUILD)/ir_125_top $(DROP) flow/top/ir.tcl > $(POWER_BUILD)/ir_125_top/ir_func.log 2>&1 || status=1; \
+	  OUTPUT=$(POWER_BUILD)/ir_125_top $(DROP) top > $(POWER_BUILD)/ir_125_top/ir_func.log 2>&1 || status=1; \
 	$(TOP_IR_ENV) MODE=func_sw_off NETS=VDD SDC=constraints/voq_top_func_sw_off.sdc IR_LIMIT_PCT=$(IR_TOP_LIMIT) \
-	  OUTPUT=$(POWER_BUILD)/ir_125_top $(DROP) flow/top/ir.tcl > $(POWER_BUILD)/ir_125_top/ir_func_sw_off.log 2>&1 || status=1; \
+	  OUTPUT=$(POWER_BUILD)/ir_125_top $(DROP) top > $(POWER_BUILD)/ir_125_top/ir_func_sw_off.log 2>&1 || status=1; \
 	grep -h -E '^ir:|Error' $(POWER_BUILD)/ir_125_top/ir_func.log $(POWER_BUILD)/ir_125_top/ir_func_sw_off.log; \
 	for rail in VDD VDD_SW VSS; do \
 	  python3 flow/top/ir_map.py --scale 1.0 $(POWER_BUILD)/ir_125_top 15.75 $(POWER_BUILD)/maps/ir_125_top_$$(echo $$rail | tr A-Z a-z).png \
@@ -125,13 +125,13 @@ top-ir-125: $(POWER_WINDOWS)/steady.vcd $(TOP_FINAL) flow/top/ir.tcl $(POWER_BUI
 	exit $$status
 
 # one bump in four kept must fail on the top's share
-top-ir-125-bad: $(POWER_WINDOWS)/steady.vcd $(TOP_FINAL) flow/top/ir.tcl
+top-ir-125-bad: $(POWER_WINDOWS)/steady.vcd $(TOP_FINAL) flow/top/ir.tcl flow/top/ir_power.tcl
 	$(call have_database,$(TOP_BUILD))
 	mkdir -p $(POWER_BUILD)/ir_125_top_bad
 	status=0; \
 	$(TOP_IR_ENV) MODE=func NETS=VDD_SW SDC=constraints/voq_top_func.sdc IR_LIMIT_PCT=$(IR_TOP_LIMIT) \
 	  IR_EDIT=tests/cases/ir_top_sparse_bumps.tcl OUTPUT=$(POWER_BUILD)/ir_125_top_bad \
-	  $(DROP) flow/top/ir.tcl > $(POWER_BUILD)/ir_125_top_bad/ir_func.log 2>&1 || status=$$?; \
+	  $(DROP) top > $(POWER_BUILD)/ir_125_top_bad/ir_func.log 2>&1 || status=$$?; \
 	grep -E '^ir:' $(POWER_BUILD)/ir_125_top_bad/ir_func.log; \
 	if [ $$status -eq 0 ] || ! grep -q 'above $(IR_TOP_LIMIT)%' $(POWER_BUILD)/ir_125_top_bad/ir_func.log; then \
 	  echo "the top's drop check gave exit $$status with one bump in four, a failed drop was expected"; exit 1; fi

@@ -106,9 +106,9 @@ $(TOP_BUILD)/final.gds: $(TOP_BUILD)/gds.inputs $(TOP_BUILD)/final.odb
 
 # static drop per rail from the bump map, and VDD again with VDD_SW off
 $(TOP_BUILD)/ir.inputs: $(TOP_BUILD)/place.inputs FORCE
-	$(call top_inputs_hash,$< flow/top/ir.tcl signoff/voq_top.toml constraints/voq_top_func.sdc constraints/voq_top_func_sw_off.sdc)
+	$(call top_inputs_hash,$< flow/top/ir.tcl flow/top/ir_power.tcl signoff/voq_top.toml constraints/voq_top_func.sdc constraints/voq_top_func_sw_off.sdc)
 $(TOP_BUILD)/ir_%.rpt: $(TOP_BUILD)/ir.inputs $(TOP_BUILD)/place.odb
-	$(TOP_ENV) MODE=$* SDC=constraints/voq_top_$*.sdc $(DROP) flow/top/ir.tcl > $(TOP_BUILD)/ir_$*.log 2>&1
+	$(TOP_ENV) MODE=$* SDC=constraints/voq_top_$*.sdc $(DROP) top > $(TOP_BUILD)/ir_$*.log 2>&1
 
 # drop maps, coloured up to the top's share of 2.0% of 0.63 V
 $(TOP_BUILD)/ir_%.png: $(TOP_BUILD)/ir_%.rpt flow/top/ir_map.py

@@ -1,50 +1,50 @@
-source [file join [file dirname [info script]] libraries.tcl]
+# Static drop of the slice fed where the top's straps cross its pins, with
+# the power of every instance from flow/slice/ir_power.tcl. No Liberty is
+# read, so that the solver takes only those powers.
+set platform $::env(FLOW_HOME)/platforms/asap7
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt $::env(SLICE_VT) {
+  read_lef $platform/lef/asap7sc7p5t_28_[string map {VT ""} $vt]_1x_220121a.lef
+}
+foreach memory {fakeram7_64x256 fakeregfile_64x64 fakeregfile_128x64} {
+  read_lef $platform/lef/$memory.lef
+}
 set_thread_count 4
 set output $::env(OUTPUT)
-file mkdir $output
 read_def $::env(BUILD)/final.def
-read_sdc $::env(SDC)
-source $platform/setRC.tcl
-read_spef $::env(BUILD)/final.spef
+# Sheet and cut resistances from the kit's extraction figures, which give
+# ohms per um of a wire of the layer's width and ohms a cut. Without Liberty
+# the timer's wire figures cannot be set, so the layers take them.
+set tech [ord::get_db_tech]
+set microns [$tech getDbUnitsPerMicron]
+set figures [open $platform/setRC.tcl]
+while {[gets $figures line] >= 0} {
+  if {[regexp {set_layer_rc -layer (M\d) -resistance ([0-9.eE+-]+)} $line -> name value]} {
+    set layer [$tech findLayer $name]
+    $layer setResistance [expr {$value * 1e3 * [$layer getWidth] / double($microns)}]
+  } elseif {[regexp {set_layer_rc -via (V\d) -resistance ([0-9.eE+-]+)} $line -> name value]} {
+    [$tech findLayer $name] setResistance [expr {$value * 1e3}]
+  }
+}
+close $figures
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set supply 0.63
-set scale [expr {[info exists ::env(IR_POWER_SCALE)] ? $::env(IR_POWER_SCALE) : 1.0}]
 set_pdnsim_net_voltage -net VDD -voltage $supply
 set_pdnsim_net_voltage -net VSS -voltage 0
 
-# cells at the activity of one slice of the buffer's steady window
-read_vcd -scope $::env(ACTIVITY_SCOPE) $::env(ACTIVITY_VCD)
-report_activity_annotation > $output/annotation.rpt
-set file [open $output/annotation.rpt]
-set text [read $file]
-close $file
-if {![regexp {vcd\s+(\d+)} $text -> annotated] || ![regexp {unannotated\s+(\d+)} $text -> unannotated]} {
-  error "slice ir: no annotation counts in annotation.rpt"
+set powers [open $output/instances.tsv]
+set count 0
+while {[gets $powers line] >= 0} {
+  lassign [split $line \t] name power
+  set_pdnsim_inst_power -inst $name -power $power
+  incr count
 }
-if {$annotated == 0 || $unannotated > 0.05 * ($annotated + $unannotated)} {
-  error "slice ir: $::env(ACTIVITY_SCOPE) annotates $annotated pins and leaves $unannotated"
+close $powers
+if {$count == 0} {
+  error "slice ir: $output/instances.tsv gives no power"
 }
-
-# Memories draw the specification's power for IR, each accessed every cycle,
-# in place of their typical-only Liberty power.
-set memory_power {fakeram7_64x256 4.0e-3 fakeregfile_128x64 2.0e-3 fakeregfile_64x64 1.0e-3}
-set cells_power 0.0
-set memories_power 0.0
-foreach cell [get_cells *] {
-  set master [get_property $cell ref_name]
-  if {[dict exists $memory_power $master]} {
-    set power [expr {$scale * [dict get $memory_power $master]}]
-    set memories_power [expr {$memories_power + $power}]
-  } else {
-    set power [expr {$scale * [lindex [sta::instance_power $cell [sta::cmd_scene]] 3]}]
-    set cells_power [expr {$cells_power + $power}]
-  }
-  set_pdnsim_inst_power -inst [[sta::sta_to_db_inst $cell] getName] -power $power
-}
-puts [format "slice ir: cells %.2f mW, memories %.2f mW, %.2f times full load" \
-  [expr {$cells_power * 1e3}] [expr {$memories_power * 1e3}] $scale]
 
 # The top's M7 straps cross the slice's M6 pins every 5.4 um for each net,
 # and the slice is fed only there. Where they cross depends on the slice's

@@ -1,79 +1,58 @@
-source [file join [file dirname [info script]] libraries.tcl]
+# Static drop of each net from the bumps, with the power of every instance
+# from flow/top/ir_power.tcl. No Liberty is read, so that the solver takes
+# only those powers.
+set platform $::env(FLOW_HOME)/platforms/asap7
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt $::env(TOP_VT) {
+  read_lef $platform/lef/asap7sc7p5t_28_[string map {VT ""} $vt]_1x_220121a.lef
+}
+read_lef $::env(SLICE_LEF)
 set_thread_count 4
 set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "place"}]
 set output [expr {[info exists ::env(OUTPUT)] ? $::env(OUTPUT) : $::env(BUILD)}]
-file mkdir $output
+set mode $::env(MODE)
 read_def $::env(BUILD)/$stage.def
-read_sdc $::env(SDC)
-source $platform/setRC.tcl
+# Sheet and cut resistances from the kit's extraction figures, which give
+# ohms per um of a wire of the layer's width and ohms a cut. Without Liberty
+# the timer's wire figures cannot be set, so the layers take them.
+set tech [ord::get_db_tech]
+set microns [$tech getDbUnitsPerMicron]
+set figures [open $platform/setRC.tcl]
+while {[gets $figures line] >= 0} {
+  if {[regexp {set_layer_rc -layer (M\d) -resistance ([0-9.eE+-]+)} $line -> name value]} {
+    set layer [$tech findLayer $name]
+    $layer setResistance [expr {$value * 1e3 * [$layer getWidth] / double($microns)}]
+  } elseif {[regexp {set_layer_rc -via (V\d) -resistance ([0-9.eE+-]+)} $line -> name value]} {
+    [$tech findLayer $name] setResistance [expr {$value * 1e3}]
+  }
+}
+close $figures
 
 # The kit gives M8 and M9 no resistance, which stops the analysis. Sign-off
 # takes 0.4 ohm a square for both, above the extraction rules' 0.336 and
-# 0.356, so that value (per um of a 0.04 um wire) is used here.
-set_layer_rc -layer M8 -resistance 1.0e-2
-set_layer_rc -layer M9 -resistance 1.0e-2
-if {[file exists $::env(BUILD)/$stage.spef]} {
-  read_spef $::env(BUILD)/$stage.spef
-} else {
-  estimate_parasitics -placement
-}
+# 0.356, so that value is used here.
+[$tech findLayer M8] setResistance 0.4
+[$tech findLayer M9] setResistance 0.4
 
 set block [ord::get_db_block]
-set mode $::env(MODE)
 set supply 0.63
 foreach net {VDD VDD_SW} {
   set_pdnsim_net_voltage -net $net -voltage $supply
 }
 set_pdnsim_net_voltage -net VSS -voltage 0
 
-# Each slice draws the power that the top's sign-off gives it, read from its
-# configuration so that both analyses count the same load. The top's cells
-# draw what the timing session gives them, at the activity of the dump in
-# ACTIVITY_VCD where one is given and else at its default activity. In
-# func_sw_off, slices 4 to 7 draw nothing and their clamps are held by case
-# analysis. IR_POWER_SCALE multiplies the power of the slices and of every
-# top cell, since the limit holds at 1.25 times full-load power.
-set scale [expr {[info exists ::env(IR_POWER_SCALE)] ? $::env(IR_POWER_SCALE) : 1.0}]
-set config [open signoff/voq_top.toml]
-set slice_power {}
-while {[gets $config line] >= 0} {
-  if {[regexp {^macro_mw\.voq_slice\s*=\s*([0-9.]+)} $line -> milliwatts]} {
-    set slice_power [expr {$milliwatts / 1000.0}]
-  }
+set powers [open $output/ir_${mode}_instances.tsv]
+set count 0
+while {[gets $powers line] >= 0} {
+  lassign [split $line \t] name power
+  set_pdnsim_inst_power -inst $name -power $power
+  incr count
 }
-close $config
-if {$slice_power eq ""} {
-  error "ir: signoff/voq_top.toml gives no macro_mw.voq_slice"
+close $powers
+if {$count == 0} {
+  error "ir: $output/ir_${mode}_instances.tsv gives no power"
 }
-set slice_power [expr {$scale * $slice_power}]
-puts [format "ir: each slice draws %.2f mW, %.2f times its configured power" [expr {$slice_power * 1e3}] $scale]
-foreach inst [$block getInsts] {
-  if {[regexp {^u_slice(\d)$} [$inst getName] -> index]} {
-    set power [expr {$mode eq "func_sw_off" && $index >= 4 ? 0.0 : $slice_power}]
-    set_pdnsim_inst_power -inst [$inst getName] -power $power
-  }
-}
-
-if {[info exists ::env(ACTIVITY_VCD)]} {
-  read_vcd -scope $::env(ACTIVITY_SCOPE) $::env(ACTIVITY_VCD)
-  report_activity_annotation > $output/ir_${mode}_annotation.rpt
-}
-report_power > $output/ir_${mode}_power.rpt
-set file [open $output/ir_${mode}_power.rpt]
-puts [read $file]
-close $file
-if {$scale != 1.0} {
-  set top_power 0.0
-  foreach cell [get_cells *] {
-    if {[get_property $cell ref_name] eq "voq_slice"} {
-      continue
-    }
-    set power [expr {$scale * [lindex [sta::instance_power $cell [sta::cmd_scene]] 3]}]
-    set_pdnsim_inst_power -inst [[sta::sta_to_db_inst $cell] getName] -power $power
-    set top_power [expr {$top_power + $power}]
-  }
-  puts [format "ir: the top's cells draw %.2f mW, %.2f times their own" [expr {$top_power * 1e3}] $scale]
-}
+puts "ir: $count instances with their power"
 
 # sources at the bumps of each net
 set map [open $::env(BUILD)/bumps.csv]
