@@ -1197,21 +1197,24 @@ with ``VDD_SW`` off.
      - 8 x 4 + 2 x 2 + 9 x 1 mW, the specification's figures for macros accessed every
        cycle
    * - Standard cells of one slice
-     - 11.14 mW
-     - The slice's sign-off at SS on the workload (``runs/slice_signoff_2.rst``), 106.96
-       mW less 95.83 mW of the memories' Liberty power
+     - 13.30 mW
+     - The busiest slice in the whole buffer's steady window at SS
+       (``runs/buffer_power_4.rst``)
    * - One slice at the top
-     - 56.14 mW
+     - 58.30 mW
      - The sum, set as ``macro_mw.voq_slice`` in ``signoff/voq_top.toml``, which the
-       top's own drop check reads too
+       project's drop checks read too
    * - The top's own cells
-     - 14.2 mW
-     - The top's sign-off at SS on the workload (``runs/top_signoff_1.rst``)
+     - 17.11 mW
+     - The same window (``runs/buffer_power_4.rst``). Sign-off takes its own figure
+       from the workload's steady window.
 
-The specification gives the memories' power for IR, and its figures replace the 96 mW a
-slice that the memories' typical-only Liberty views give, so every figure here is an
-estimate. The slice's cell figure is the average over the whole workload run, idle
-window included.
+Full load is the workload's steady window, in which eight cells enter and eight leave
+in every cycle, and both levels' sign-off configurations take their power over that
+window. The specification gives the memories' power for IR, and its figures replace the
+96 mW a slice that the memories' typical-only Liberty views give, so every figure here
+is an estimate. The slice's own sign-off adds the specification's figures to the
+Liberty power, which makes its drop the more pessimistic.
 
 Bumps sit on a 50 um grid, power and ground alternating, centred on the die: 27 columns
 by 6 rows, 162 sites, 81 of them ``VSS``. The outer columns stand over the two ends, the
@@ -1232,18 +1235,23 @@ M8 and M9 carry a mesh of 2 um straps at a 6 um pitch, the widest that the 1 um 
 of wide metal allows, and M8 allows no wider strap. ``VDD_SW`` straps cover only the
 north row. Every crossing of one net has a via array, with cuts at a 0.078 um pitch on
 V6 and V7 and 0.114 um on V8. Each bump is a pin on the M9 straps of its net under its
-pad, and both sign-off and the project's check feed the grid there. Inside the slice the
+pad, and both sign-off and the project's check feed the grid there. Over each slice a further
+power and ground pair stands on the slice's centre line (below). Inside the slice the
 M5 and M6 straps stand at 1.8 um and 2.7 um, which brought the register files' drop from
-11.9 mV down to 1.7 mV (``runs/slice_grid_1.rst``).
+11.9 mV down to 1.7 mV (``runs/slice_grid_1.rst``). Over the register files the M5
+straps are 0.216 um wide, which gives every crossing with their M4 pins a via of two long
+cuts. At full load their single small cuts had set the slice's drop (``runs/ir_125_4.rst``).
 
-Sign-off draws a slice's whole current from its pins where they cross the slice's centre
-line, as its current files show. The M7 straps and bumps nearest that line therefore set
-a slice's figure, and the slices differ by up to 8 mV on one grid
-(``runs/top_ir_3.rst``). The project's check reads up to 8 mV lower on the slices. The
-figures below are sign-off's, except the one with ``VDD_SW`` off, which sign-off does
-not analyse.
+Sign-off's drop analysis attaches a slice's whole current where its pins cross the slice's
+centre line, as its current files show, and a memory's at its centre. The run of M6 pin
+from that line to the nearest M7 strap of the net cost up to 2.5 mV, so each slice has a
+power and a ground M7 strap on its centre line. The project's drop checks use the same
+solver and load model, and read ``VSS`` within 0.01 points of sign-off on the same top
+(``runs/ir_125_4.rst``). A slice's real current enters its pins over their whole length,
+so both read high. The figures below are sign-off's at full load, except the one with
+``VDD_SW`` off, which sign-off does not analyse.
 
-.. list-table:: Static IR drop at the top, routed, slices at 56.14 mW
+.. list-table:: Static IR drop at full load, routed (top: ir_125_4, slice: slice_signoff_6)
    :header-rows: 1
    :widths: 28 14 14 14 30
 
@@ -1253,35 +1261,42 @@ not analyse.
      - Limit
      - Where
    * - Top ``VDD``
-     - 11.2 mV
-     - 1.78%
+     - 10.2 mV
+     - 1.63%
      - 2.0%
-     - ``u_slice1``
+     - A clock buffer in the north strip
    * - Top ``VDD_SW``
-     - 12.3 mV
-     - 1.95%
+     - 11.0 mV
+     - 1.75%
      - 2.0%
      - ``u_slice5``
    * - Top ``VSS``
-     - 12.4 mV
-     - 1.98%
+     - 10.4 mV
+     - 1.65%
      - 2.0%
      - ``u_slice7``
    * - Top ``VDD`` with ``VDD_SW`` off
-     - 6.35 mV
-     - 1.01%
+     - 10.1 mV
+     - 1.60%
      - 2.0%
-     - East end over the north row (project's check)
+     - Project's check, at the workload's power
    * - Slice ``VDD``
-     - 2.31 mV
-     - 0.37%
+     - 1.12 mV
+     - 0.18%
      - 0.4%
-     - Sign-off, routed slice
+     - A clock gate
    * - Slice ``VSS``
-     - 2.17 mV
-     - 0.34%
+     - 1.28 mV
+     - 0.20%
      - 0.4%
-     - Sign-off, routed slice
+     - A clock gate
+
+The top's figures were read on the build before the ECO stage's scan-input
+cells, which do not touch the grid.
+
+At 1.25 times full load the project's checks read the top and the slice apart and add
+them for each rail (``make top-ir-125 slice-ir-125``), within 3% a rail, 2.5% at the top
+and 0.5% in the slice. The figures are in the integration notes (Supplies and bumps).
 
 Idle power
 ==========
@@ -1308,7 +1323,7 @@ Gating the buses by valid at the ports was the other way, at the cost of a gate 
 valid fan-out of 512 in every ingress leg's budget of 450 ps; it was not taken.
 
 For the whole buffer, the top's workload on the final netlists of both levels
-(``make buffer-power``, ``runs/buffer_power_3.rst``, top_route_9, estimate) gives:
+(``make buffer-power``, ``runs/buffer_power_4.rst``, top_route_10, estimate) gives:
 
 .. list-table:: Power of the whole buffer at SS (estimate)
    :header-rows: 1
@@ -1319,24 +1334,24 @@ For the whole buffer, the top's workload on the final netlists of both levels
      - Memories
      - Total
    * - Full load, ``VDD``
-     - 69.00 mW
-     - 254.94 mW
-     - 323.94 mW
+     - 70.22 mW
+     - 254.91 mW
+     - 325.13 mW
    * - Full load, ``VDD_SW``
-     - 52.93 mW
-     - 254.93 mW
-     - 307.86 mW
+     - 53.13 mW
+     - 254.90 mW
+     - 308.03 mW
    * - Idle, ``VDD``
-     - 9.85 mW
+     - 10.04 mW
      - 9.80 mW
-     - 19.64 mW
+     - 19.83 mW
    * - Idle, ``VDD_SW``
-     - 4.60 mW
+     - 4.80 mW
      - 9.80 mW
-     - 14.39 mW
+     - 14.60 mW
 
-Idle standard-cell power is 14.45 mW, 11.85% of the 121.93 mW at full load, within the
-limit. The top keeps 5.25 of its 16.09 mW at idle and each slice 1.15 mW. An upstream
+Idle standard-cell power is 14.84 mW, 12.03% of the 123.35 mW at full load, within the
+limit. The top keeps 5.23 of its 17.11 mW at idle and each slice 1.20 mW. An upstream
 that drives new data on the buses without valid in every idle cycle raises the figure
 to 21.60% (``runs/buffer_power_2.rst``, top_route_8): the data passes the top's port
 buffers and the hold buffers of the ingress legs and toggles the slices' input pins.

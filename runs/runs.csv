@@ -57,3 +57,9 @@ buffer_power_3,voq_top,final,,,,,,,,,whole buffer on top_route_9 and the slice o
 ir_125_3,voq_top,final,,,,,,,,,drop at 1.25 x full load on top_route_9: top VDD 2.06% VDD_SW 1.25% VSS 1.26% (VDD_SW off 2.06%); slice 0.32%/0.29%; sums 2.38% 1.56% 1.55%; bad cases fail
 slice_signoff_5,voq_slice,signoff,50.5,0,5.7,0,0,4980.1,56.1,37144,clean make signoff of e4a58a5: SIGNOFF PASS (27 passed); same layout as slice_signoff_4; recorded
 top_signoff_4,voq_top,signoff,6.0,0,2.1,0,0,7122.9,86.1,63992,clean make signoff of e4a58a5 on top_route_9: SIGNOFF PASS (28 passed; constraint audit passes in about 2 h 40 min a mode); DRC 0 in 719 windows; die 355805 um2; IR 1.79/1.95/1.97%; flat timing and every project check pass; recorded
+ir_125_4,voq_top,final,,,,,,,,,load models and grids at full load (steady window): router's solver VSS 1.02% against sign-off 2.05% on release 1.0's top; slice grid wide M5 over register files (sign-off 0.44/0.41% -> 0.18/0.20%); top centre-line M7 pair (sign-off VDD/VDD_SW/VSS 1.85/2.02/2.05% -> 1.63/1.75/1.65%)
+buffer_power_4,voq_top,final,,,,,,,,,whole buffer on the layouts of 4b7ba0e: full load cells 123.35 mW memories 509.82 mW; idle 14.84 mW = 12.03%; busiest slice 13.30 mW; estimate
+top_route_10,voq_top,final,2.4,0,8.1,,0,,,,grids of ir_125_4 and 74 scan-input delay cells in the ECO stage; sign-off slack run setup +2.4 ps hold +8.1 ps (first build -2.7 ps hold into a scan input)
+slice_signoff_6,voq_slice,signoff,29.1,0,9.6,0,0,5007.5,56.1,37733,clean make signoff of 3ef8401 and of 3b29e29: SIGNOFF PASS (27 passed) at the steady window; drop 0.18/0.20%; recorded
+top_signoff_5,voq_top,signoff,,,,,,,,,clean make signoff of 3b29e29 not ended in session (19 sign-off checks passed by 19:50); project checks in the working build pass but clock arrivals 107.0 ps at SS (limit 100 ps)
+ir_125_5,voq_top,final,,,,,,,,,drop at 1.25 x full load on top_route_10 in two sessions (router power; OpenROAD grid without Liberty): top VDD 2.04% VDD_SW 2.18% VSS 2.06% (VDD_SW off 2.05%); slice 0.22%/0.26%; sums 2.26% 2.40% 2.32%; slice bad case fails; working build
