@@ -40,8 +40,10 @@ model and the slices' full-load power.
 
 The slice's bad case (the top's straps 43.2 um apart) read 1.567% on
 ``VDD`` and failed as it must. The top's bad case (one bump
-in four) and the check of ``VDD`` with ``VDD_SW`` off at the workload's power
-had not ended when this record was written.
+in four) read ``VDD_SW`` at 15.13% and failed as it must. The check of
+``VDD`` with ``VDD_SW`` off at the workload's power read 1.60% (limit 2.0%),
+and its bad case (a limit of 0.1%) failed as it must. The six targets took
+56 minutes in all, beside other runs.
 
 Unchecked
 ---------

@@ -37,7 +37,7 @@ views are estimates.
 | Grant to first egress word | 8 cycles | 6 cycles | | slice_signoff_6 |
 | Static drop at 1.25 times full load, a rail, both levels | 3% (2.5% top, 0.5% slice) | 0.22% `VDD`, 0.26% `VSS` | `VDD` 2.04%, `VDD_SW` 2.18%, `VSS` 2.06%; sums 2.26%, 2.40%, 2.32% | ir_125_5 (working build) |
 | Static drop at full load, sign-off's own check | 2.0% top, 0.4% slice, a rail | 0.18% `VDD`, 0.20% `VSS` | 1.63% `VDD`, 1.75% `VDD_SW`, 1.65% `VSS` (build before the scan-input cells) | slice_signoff_6; ir_125_4 |
-| Drop of VDD with VDD_SW off | 3% | | 2.05% at 1.25 times full load (sum 2.27%) | ir_125_5 (working build) |
+| Drop of VDD with VDD_SW off | 3% | | 2.05% at 1.25 times full load (sum 2.27%); 1.60% at the workload | ir_125_5 (working build) |
 | Idle standard-cell power, all slices on | 15% of full load | 11.44% (estimate) | 12.03% for the whole buffer (estimate) | slice_signoff_6; buffer_power_4 |
 | Power at full load, whole buffer | reported | | 123.35 mW of cells, 509.82 mW of memories (estimate) | buffer_power_4 |
 | SLVT share | 28% of cells | 0% | 0% | slice_signoff_6; top_signoff_5 |
