@@ -28,7 +28,22 @@ passed these checks by 19:50::
   PASS  size, structure, equiv, design, crossings, rtl, bench, gatesim, coverage, mutants,
         placement, grid, macros, parasitics, electrical, slack (60 of 60), corners, power, lvs
 
-Routing, drop, DRC, the constraint audit, levels and goals had not ended.
+Routing, drop, the constraint audit, levels and goals had not ended. DRC
+ended at 20:36 and failed::
+
+  FAIL  drc  3 of 4 items passed, 5773 s
+    fail rule/M4.W.3: 4909 of 'M4 vertical width may not be an even integer multiple of its
+         minimum width' at (489.63, 122.80) in voq_top, (491.21, 122.80) in voq_top, ...
+    note: the deck ran on 719 of the die's 3591 windows
+
+The markers are the vertical edges, 0.096 um long, of the M4 shapes of the
+new vias between the register files' M4 pins and the 0.216 um M5 straps
+over them (two long cuts, 0.216 x 0.096 um of M4; at (489.63, 122.80) a via
+of u_cal1 in slice 1). Release 1.0's vias there had 0.024 um of M4 in y.
+The slice's own DRC ran on 77 of its 384 windows and drew none of them. The
+variant with 0.12 um straps at 0.9 um over the register files, whose vias are
+those of release 1.0, read 0.256% and 0.269% in sign-off's drop check
+(``runs/ir_125_4.rst``) and is the fix to try.
 Its power and drop steps ran the drop checks in one OpenROAD session with
 Liberty loaded, in which the solver adds its own power of a cell to the
 power set for it: the top's ``VDD`` read 3.46% at 1.25 times full load at a

@@ -67,7 +67,7 @@ Closed on the layouts of this commit:
 - top: sign-off's size, structure, equivalence, design, crossings, RTL,
   bench, gate-level runs, coverage, mutants, placement, grid, macros,
   parasitics, electrical, slack, corners, power and LVS checks in the clean
-  run; flat timing, scan shift through 16 chains, the reset and clamp
+  run (its DRC failed, below); flat timing, scan shift through 16 chains, the reset and clamp
   simulations, memory BIST of all 152 macros, the power intent check, the
   clamps by name and the SLVT share in the working build
 - power of the whole buffer at full load and idle (buffer_power_4)
@@ -81,6 +81,10 @@ Open:
   top's routing, drop, DRC and constraint audit on these layouts, the drop
   checks at 1.25 times full load and the hand-off views inside that run, and
   its length against release 1.0's 4 h 26 min; then the tag `v1.0.1`
+- DRC: the top's DRC in that run failed rule M4.W.3 with 4,909 markers,
+  all on the M4 of the new vias over the slices' register files; the grid
+  over them must change to the variant with 0.12 um straps at 0.9 um
+  (`runs/top_signoff_5.rst`)
 - clock arrivals: the spread over both levels' registers is 107.0 ps at SS
   against 100 ps, since slice 7's clock pin is reached 12 to 37 ps after the
   other slices' (`runs/top_signoff_5.rst`); release 1.0's layout read 63.0 ps
