@@ -23,10 +23,12 @@ add_pdn_connect -grid core -layers {M5 M6}
 
 # memories take their supply on M4 pins under the M5 straps
 # At full load the register files drew most of the slice's drop through the
-# small V4 cuts under the 0.12 um straps. Over them the M5 straps are 0.216 um
-# wide, which gives every crossing a via of two long cuts.
+# small V4 cuts under the 0.12 um straps. Over them the M5 straps stand at
+# half the core's pitch, which doubles the crossings with the files' M4 pins.
+# Wider straps (0.216 um, two long cuts a crossing) drew less drop but make
+# an M4 enclosure of 0.096 um on the files' pins, below the kit's M4 width.
 define_pdn_grid -name register_files -macro -cells {fakeregfile_64x64 fakeregfile_128x64} -voltage_domains CORE -halo 0.5
-add_pdn_stripe -grid register_files -layer M5 -width 0.216 -spacing 0.072 -pitch 1.8 -offset 0.3
+add_pdn_stripe -grid register_files -layer M5 -width 0.12 -spacing 0.072 -pitch 0.9 -offset 0.3
 add_pdn_connect -grid register_files -layers {M4 M5}
 add_pdn_connect -grid register_files -layers {M5 M6}
 define_pdn_grid -name memories -macro -default -voltage_domains CORE -halo 2.0
