@@ -254,6 +254,15 @@ puts "cts: trunk of [llength $trunk] buffers, root at [format %.1f $root_x] um, 
 
 detailed_placement
 
+# The trunk's cells and the slice branches' cells stay where they are. The
+# timing repair moves cells that it may not resize, and moved slice 7's clock
+# gate 68 um from its pin, which put 20 fF and a 90 ps slew on the slice's
+# clock pin and its registers 27 ps after the other slices' (clock arrival
+# spread 107.0 ps at SS, top_route_10).
+foreach name [concat $trunk $slice_cells] {
+  [$block findInst $name] setPlacementStatus FIRM
+}
+
 # The trunk keeps its cells and wires through the repairs. Its nets run on
 # M6 and M7 at twice the width and spacing. The nets that insert_buffer makes
 # are signal nets, whose layer rule the routing stage clears, and global route
@@ -436,6 +445,17 @@ report_clock_latency
 report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -fields {slew cap fanout} > $::env(BUILD)/cts_setup.rpt
 report_checks -path_delay min -group_path_count 10 -format full_clock_expanded > $::env(BUILD)/cts_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(BUILD)/cts_electrical.rpt
+
+# Each slice branch's cell must stand beside its slice's clock pin.
+foreach sink $slice_sinks name $slice_cells {
+  lassign $sink pin x y
+  lassign [[$block findInst $name] getLocation] cell_x cell_y
+  set distance [expr {abs([microns $cell_x] - $x) + abs([microns $cell_y] - $y)}]
+  puts "cts: slice branch $name [format %.1f $distance] um from its slice's clock pin"
+  if {$distance > 10.0} {
+    error "cts: $name stands [format %.1f $distance] um from its slice's clock pin, 10 um at most"
+  }
+}
 
 write_db $::env(BUILD)/cts.odb
 write_def $::env(BUILD)/cts.def
