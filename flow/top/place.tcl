@@ -11,6 +11,119 @@ set block [ord::get_db_block]
 # that the stages between the ends and the slices spread along their ways
 global_placement -density 0.6 -timing_driven
 
+# shared inverters and buffers
+# Synthesis may share one inverter of a register's output between a load
+# beside the register and a decoder across the die; the placement then pulls
+# the inverter to the far loads, and the near load's path runs there and back
+# (u_axi.address[5] through one inverter at x = 1,124 um into
+# u_bridge.cfg_addr[3] at x = 14 um, -368 ps after routing). Such a cell gets
+# a copy beside its input's driver for the loads that stand near the driver.
+set split_far 200.0
+set split_near 100.0
+proc split_distance {a b} {
+  expr {(abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])) / double([[ord::get_db_block] getDbUnitsPerMicron])}
+}
+proc split_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set output [$inst findITerm Y]
+    if {[regexp {^BUF} [[$inst getMaster] getName]] && $output ne "NULL" && [$output getNet] ne "NULL"} {
+      lappend loads {*}[split_loads [$output getNet]]
+    } else {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+# a buffer left without loads goes, and so on up the chain
+proc split_drop_unloaded {net} {
+  if {[llength [$net getITerms]] != 1} {
+    return
+  }
+  set driver [lindex [$net getITerms] 0]
+  set inst [$driver getInst]
+  if {![$driver isOutputSignal] || ![regexp {^BUF} [[$inst getMaster] getName]]} {
+    return
+  }
+  set input_net [[$inst findITerm A] getNet]
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+  split_drop_unloaded $input_net
+}
+set split_count 0
+foreach name [lmap inst [$block getInsts] { $inst getName }] {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || ![regexp {^(CK)?(INV|BUF)} [[$inst getMaster] getName]] || [$inst isFixed]} {
+    continue
+  }
+  set input [$inst findITerm A]
+  set output [$inst findITerm Y]
+  if {$input eq "NULL" || $output eq "NULL" || [$input getNet] eq "NULL" || [$output getNet] eq "NULL"} {
+    continue
+  }
+  set input_net [$input getNet]
+  set output_net [$output getNet]
+  if {[$input_net getSigType] ne "SIGNAL" || [$output_net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  # the timed placement may have buffered the input already: the copy takes
+  # the signal ahead of those buffers
+  set driver {}
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver {}
+    foreach iterm [$input_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq {} || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set input_net [[[$driver getInst] findITerm A] getNet]
+  }
+  if {$driver eq {} || [$input_net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set driver_xy [lrange [$driver getAvgXY] 1 2]
+  set cell_xy [lrange [$output getAvgXY] 1 2]
+  if {[split_distance $driver_xy $cell_xy] < $split_far} {
+    continue
+  }
+  # the loads, through the buffers that the timed placement put behind the cell
+  set near {}
+  foreach iterm [split_loads $output_net] {
+    set load_xy [lrange [$iterm getAvgXY] 1 2]
+    set to_driver [split_distance $load_xy $driver_xy]
+    if {$to_driver < $split_near && $to_driver < [split_distance $load_xy $cell_xy]} {
+      lappend near $iterm
+    }
+  }
+  if {[llength $near] == 0} {
+    continue
+  }
+  set name [$inst getName]_near
+  set copy [odb::dbInst_create $block [$inst getMaster] $name]
+  set copy_net [odb::dbNet_create $block $name]
+  [$copy findITerm A] connect $input_net
+  [$copy findITerm Y] connect $copy_net
+  foreach iterm $near {
+    set old_net [$iterm getNet]
+    $iterm disconnect
+    $iterm connect $copy_net
+    split_drop_unloaded $old_net
+  }
+  $copy setLocation {*}$driver_xy
+  $copy setPlacementStatus PLACED
+  puts "place: [$inst getName] copied beside its driver [[$driver getInst] getName] for [llength $near] of its loads"
+  incr split_count
+}
+puts "place: $split_count shared inverters and buffers copied"
+global_connect
+
 # stage flops as placed in their channel fences
 set stage_flops {}
 foreach group [$block getGroups] {
@@ -82,24 +195,26 @@ foreach inst [$block getInsts] {
       lappend points [middle [[$block findBTerm $port] getBBox]]
     }
   } elseif {[regexp {^u_scan_end\.} $name]} {
-    # a chain end reaches its port straight or through an inverter, which
-    # moves with it
+    # A chain end reaches its port straight or through an inverter, and the
+    # timed placement may have put buffers on the way; they move with it.
+    set nets {}
     foreach iterm [$inst getITerms] {
-      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
-        continue
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend nets [$iterm getNet]
       }
-      set nets [list [$iterm getNet]]
-      foreach load [[$iterm getNet] getITerms] {
+    }
+    while {[llength $nets] > 0} {
+      set net [lindex $nets 0]
+      set nets [lrange $nets 1 end]
+      foreach bterm [$net getBTerms] {
+        lappend points [middle [$bterm getBBox]]
+      }
+      foreach load [$net getITerms] {
         set follower [$load getInst]
         set output [$follower findITerm Y]
-        if {[$load isInputSignal] && [string match INV* [[$follower getMaster] getName]] && [$output getNet] ne "NULL"} {
+        if {[$load isInputSignal] && [regexp {^(CK)?(INV|BUF)} [[$follower getMaster] getName]] && $output ne "NULL" && [$output getNet] ne "NULL"} {
           lappend followers $follower
           lappend nets [$output getNet]
-        }
-      }
-      foreach net $nets {
-        foreach bterm [$net getBTerms] {
-          lappend points [middle [$bterm getBBox]]
         }
       }
     }
