@@ -43,30 +43,30 @@ TOP_SCAN_ARGS ?= +setup_reset=16 +setup_cycles=2000 +scan_shift
 TOP_XCHECK_ARGS ?= +idle_cycles=3000
 
 top-scan-shift: $(TOP_NETLIST) $(TOP_SLICE_NETLIST)
-	$(TOP_ENV) SCAN_ARGS="$(TOP_SCAN_ARGS)" $(SCAN_SHIFT) voq_top $(TOP_BUILD)/scan_shift $^
+	$(TOP_FINAL_ENV) SCAN_ARGS="$(TOP_SCAN_ARGS)" $(SCAN_SHIFT) voq_top $(TOP_BUILD)/scan_shift $^
 
 top-scan-shift-bad: $(TOP_NETLIST) $(TOP_SLICE_NETLIST)
 	status=0; \
-	$(TOP_ENV) SCAN_ARGS="$(TOP_SCAN_ARGS)" SCAN_EDIT=tests/cases/top_scan_shift_enable_low.sed \
+	$(TOP_FINAL_ENV) SCAN_ARGS="$(TOP_SCAN_ARGS)" SCAN_EDIT=tests/cases/top_scan_shift_enable_low.sed \
 	  $(SCAN_SHIFT) voq_top $(TOP_BUILD)/scan_shift_bad $^ || status=$$?; \
 	if [ $$status -ne 1 ]; then echo "scan shift gave exit $$status on its bad case, 1 was expected"; exit 1; fi
 
 top-xcheck: $(TOP_NETLIST) $(TOP_SLICE_NETLIST)
-	$(TOP_ENV) XCHECK_ARGS="$(TOP_XCHECK_ARGS)" $(XCHECK) voq_top $(TOP_BUILD)/xcheck $^
+	$(TOP_FINAL_ENV) XCHECK_ARGS="$(TOP_XCHECK_ARGS)" $(XCHECK) voq_top $(TOP_BUILD)/xcheck $^
 
 top-xcheck-bad: $(TOP_NETLIST) $(TOP_SLICE_NETLIST)
 	status=0; \
-	$(TOP_ENV) XCHECK_ARGS="$(TOP_XCHECK_ARGS)" XCHECK_EDIT=tests/cases/top_xcheck_no_reset.sed \
+	$(TOP_FINAL_ENV) XCHECK_ARGS="$(TOP_XCHECK_ARGS)" XCHECK_EDIT=tests/cases/top_xcheck_no_reset.sed \
 	  $(XCHECK) voq_top $(TOP_BUILD)/xcheck_bad $^ || status=$$?; \
 	if [ $$status -ne 1 ]; then echo "the reset check gave exit $$status on its bad case, 1 was expected"; exit 1; fi
 
 # slices 4 to 7 forced unknown while off, on the final netlists and on the RTL
 top-clamp: $(TOP_NETLIST) $(TOP_SLICE_NETLIST)
-	$(TOP_ENV) $(CLAMP_SIM) $(CLAMP_BUILD)/top $^
+	$(TOP_FINAL_ENV) $(CLAMP_SIM) $(CLAMP_BUILD)/top $^
 
 top-clamp-bad: $(TOP_NETLIST) $(TOP_SLICE_NETLIST)
 	status=0; \
-	$(TOP_ENV) CLAMP_EDIT=tests/cases/clamp_open.sed $(CLAMP_SIM) $(CLAMP_BUILD)/top_bad $^ || status=$$?; \
+	$(TOP_FINAL_ENV) CLAMP_EDIT=tests/cases/clamp_open.sed $(CLAMP_SIM) $(CLAMP_BUILD)/top_bad $^ || status=$$?; \
 	if [ $$status -ne 1 ]; then echo "the clamp simulation gave exit $$status on its bad case, 1 was expected"; exit 1; fi
 
 top-clamp-rtl:

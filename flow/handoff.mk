@@ -49,7 +49,7 @@ SLICE_CHECK_PORTS = ing_valid egr_valid
 TOP_CHECK_PORTS = sch_rx_valid sch_tx_valid axi_awvalid axi_rvalid
 SLICE_CHECK_ENV = FLOW_HOME=$(FLOW_HOME) LEVEL=slice BUILD=$(SLICE_BUILD) CORNER=SS SLICE_VT="$(SLICE_VT)" \
   PORTS="$(SLICE_CHECK_PORTS)"
-TOP_CHECK_ENV = FLOW_HOME=$(FLOW_HOME) LEVEL=top BUILD=$(TOP_BUILD) CORNER=SS TOP_VT="$(TOP_VT)" \
+TOP_CHECK_ENV = FLOW_HOME=$(FLOW_HOME) LEVEL=top BUILD=$(TOP_BUILD) CORNER=SS TOP_VT="$(TOP_FINAL_VT)" \
   SLICE_LEF=$(SLICE_VIEWS)/voq_slice.lef SLICE_LIB=$(SLICE_VIEWS)/voq_slice_SS.lib PORTS="$(TOP_CHECK_PORTS)"
 
 # figures of a level's own SDC: $(1) the environment, $(2) the SDC, $(3) the work folder
@@ -143,7 +143,7 @@ handoff-top: handoff-slice
 	rm -rf $(TOP_VIEWS) $(HANDOFF_WORK)/voq_top
 	mkdir -p $(TOP_VIEWS) $(HANDOFF_WORK)/voq_top
 	for corner in $(VIEW_CORNERS); do \
-	  FLOW_HOME=$(FLOW_HOME) BUILD=$(TOP_BUILD) CORNER=$$corner TOP_VT="$(TOP_VT)" \
+	  FLOW_HOME=$(FLOW_HOME) BUILD=$(TOP_BUILD) CORNER=$$corner TOP_VT="$(TOP_FINAL_VT)" \
 	    SLICE_LEF=$(SLICE_VIEWS)/voq_slice.lef SLICE_LIB=$(SLICE_VIEWS)/voq_slice_$$corner.lib \
 	    SDC=constraints/voq_top_views.sdc VIEWS=$(TOP_VIEWS) $(LAYOUT) flow/top/abstract.tcl \
 	    > $(HANDOFF_WORK)/voq_top/views_$$corner.log 2>&1 \
@@ -154,7 +154,7 @@ handoff-top: handoff-slice
 	cp $(TOP_BUILD)/final.spef $(TOP_VIEWS)/voq_top.spef
 	for mode in $(TOP_MODES); do \
 	  for corner in $(VIEW_CORNERS); do \
-	    FLOW_HOME=$(FLOW_HOME) LEVEL=top BUILD=$(TOP_BUILD) CORNER=$$corner TOP_VT="$(TOP_VT)" \
+	    FLOW_HOME=$(FLOW_HOME) LEVEL=top BUILD=$(TOP_BUILD) CORNER=$$corner TOP_VT="$(TOP_FINAL_VT)" \
 	      SLICE_LEF=$(SLICE_VIEWS)/voq_slice.lef SLICE_LIB=$(SLICE_VIEWS)/voq_slice_$$corner.lib \
 	      SDC=constraints/voq_top_$$mode.sdc OUTPUT=$(TOP_VIEWS)/voq_top_$${mode}_$$corner.sdc \
 	      $(LAYOUT) scripts/handoff_sdc.tcl > $(HANDOFF_WORK)/voq_top/sdc_$${mode}_$$corner.log 2>&1 \
@@ -211,7 +211,7 @@ handoff-bad: handoff-sdc-check-bad
 	  echo "the power table was written from a report without its idle rows"; exit 1; \
 	fi
 	status=0; \
-	FLOW_HOME=$(FLOW_HOME) BUILD=$(TOP_BUILD) CORNER=FF TOP_VT="$(TOP_VT)" \
+	FLOW_HOME=$(FLOW_HOME) BUILD=$(TOP_BUILD) CORNER=FF TOP_VT="$(TOP_FINAL_VT)" \
 	  SLICE_LEF=$(SLICE_VIEWS)/voq_slice.lef SLICE_LIB=$(SLICE_VIEWS)/voq_slice_FF.lib \
 	  SDC=constraints/voq_top_func.sdc VIEWS=$(HANDOFF_WORK)/bad $(LAYOUT) flow/top/abstract.tcl \
 	  > $(HANDOFF_WORK)/bad/views_driven.log 2>&1 || status=$$?; \

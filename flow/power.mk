@@ -27,7 +27,7 @@ IR_RAIL_LIMIT = 3.0
 # 5 GB).
 $(POWER_WINDOWS)/steady.vcd $(POWER_WINDOWS)/idle.vcd &: $(TOP_BUILD)/final.v $(SLICE_BUILD)/final.v \
   designs/voq_top.json tb/voq_top_tb.sv tb/voq_top_ref.sv $(wildcard tb/models/*.sv) $(ACTIVITY) scripts/vcd_window.py
-	$(TOP_ENV) $(ACTIVITY) designs/voq_top.json $(POWER_BUILD)/activity $(TOP_BUILD)/final.v $(SLICE_BUILD)/final.v
+	$(TOP_FINAL_ENV) $(ACTIVITY) designs/voq_top.json $(POWER_BUILD)/activity $(TOP_BUILD)/final.v $(SLICE_BUILD)/final.v
 	mkdir -p $(POWER_WINDOWS)
 	python3 scripts/vcd_window.py --log $(POWER_BUILD)/activity/sim.log --output $(POWER_WINDOWS) \
 	  $(POWER_BUILD)/activity/workload.vcd steady idle
@@ -102,7 +102,7 @@ slice-ir-125-bad: $(POWER_BUILD)/buffer/buffer_power.tsv $(SLICE_FINAL) flow/sli
 # Both rails and VSS with every slice on, then VDD with VDD_SW off; the top's
 # cells draw at the steady window's activity. Every run is made before the
 # target fails.
-TOP_IR_ENV = $(TOP_ENV) STAGE=final IR_POWER_SCALE=$(IR_SCALE) ACTIVITY_VCD=$(POWER_WINDOWS)/steady.vcd \
+TOP_IR_ENV = $(TOP_FINAL_ENV) STAGE=final IR_POWER_SCALE=$(IR_SCALE) ACTIVITY_VCD=$(POWER_WINDOWS)/steady.vcd \
   ACTIVITY_SCOPE=$(POWER_SCOPE)
 
 top-ir-125: $(POWER_WINDOWS)/steady.vcd $(TOP_FINAL) flow/top/ir.tcl flow/top/ir_power.tcl $(POWER_BUILD)/ir_125_slice/ir.rpt

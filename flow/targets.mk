@@ -61,14 +61,14 @@ top-slvt:
 # share of 2.0%; the check must fail on its own bad case, a limit of 0.1%
 top-ir-sw-off:
 	@test -s $(TOP_BUILD)/final.def || { echo "top-ir-sw-off: $(TOP_BUILD)/final.def is missing, the routed top is needed"; exit 1; }
-	$(TOP_ENV) STAGE=final MODE=func_sw_off IR_LIMIT_PCT=2.0 SDC=constraints/voq_top_func_sw_off.sdc \
+	$(TOP_FINAL_ENV) STAGE=final MODE=func_sw_off IR_LIMIT_PCT=2.0 SDC=constraints/voq_top_func_sw_off.sdc \
 	  $(DROP) top > $(TOP_BUILD)/ir_final_func_sw_off.log 2>&1 || { grep -E '^ir:|Error' $(TOP_BUILD)/ir_final_func_sw_off.log; exit 1; }
 	grep '^ir:' $(TOP_BUILD)/ir_final_func_sw_off.log
 
 top-ir-sw-off-bad:
 	@test -s $(TOP_BUILD)/final.def || { echo "top-ir-sw-off-bad: $(TOP_BUILD)/final.def is missing, the routed top is needed"; exit 1; }
 	status=0; \
-	$(TOP_ENV) STAGE=final MODE=func_sw_off IR_LIMIT_PCT=0.1 SDC=constraints/voq_top_func_sw_off.sdc \
+	$(TOP_FINAL_ENV) STAGE=final MODE=func_sw_off IR_LIMIT_PCT=0.1 SDC=constraints/voq_top_func_sw_off.sdc \
 	  $(DROP) top > $(TOP_BUILD)/ir_bad.log 2>&1 || status=$$?; \
 	if [ $$status -eq 0 ] || ! grep -q 'above 0.1%' $(TOP_BUILD)/ir_bad.log; then \
 	  echo "the drop check gave exit $$status with a 0.1% limit, a failed drop was expected"; exit 1; fi

@@ -14,10 +14,15 @@ SLICE_GDS = $(SLICE_BUILD)/final.gds
 TOP_ENV = FLOW_HOME=$(FLOW_HOME) BUILD=$(TOP_BUILD) CORNER=SS TOP_VT="$(TOP_VT)" \
   SLICE_LEF=$(SLICE_LEF) SLICE_LIB=$(SLICE_SLOW_LIB)
 TOP_HOLD_ENV = $(TOP_ENV) CORNER="SS FF" SLICE_LIB="$(SLICE_SLOW_LIB) $(SLICE_FAST_LIB)"
+# the ECO stage may give a few cells of the thinnest legs super-low threshold,
+# so it and every step on the final netlist read those cells too
+TOP_FINAL_VT ?= $(TOP_VT) SLVT
+TOP_FINAL_ENV = $(TOP_ENV) TOP_VT="$(TOP_FINAL_VT)"
+TOP_FINAL_HOLD_ENV = $(TOP_HOLD_ENV) TOP_VT="$(TOP_FINAL_VT)"
 
 define top_inputs_hash
 	@mkdir -p $(TOP_BUILD)
-	@{ echo "$(TOP_VT)"; sha256sum $(1); } | sha256sum > $@.new
+	@{ echo "$(TOP_VT) / $(TOP_FINAL_VT)"; sha256sum $(1); } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
@@ -89,19 +94,19 @@ $(TOP_BUILD)/route.odb: $(TOP_BUILD)/route.inputs $(TOP_BUILD)/cts.odb
 $(TOP_BUILD)/eco.inputs: $(TOP_BUILD)/route.inputs FORCE
 	$(call top_inputs_hash,$< flow/top/eco.tcl constraints/voq_top.sdc constraints/voq_top_func.sdc constraints/voq_top_shift.sdc)
 $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco.inputs $(TOP_BUILD)/route.odb
-	$(TOP_HOLD_ENV) FUNC_SDC=constraints/voq_top_func.sdc SHIFT_SDC=constraints/voq_top_shift.sdc \
+	$(TOP_FINAL_HOLD_ENV) FUNC_SDC=constraints/voq_top_func.sdc SHIFT_SDC=constraints/voq_top_shift.sdc \
 	  $(LAYOUT) flow/top/eco.tcl > $(TOP_BUILD)/eco.log 2>&1
 
 $(TOP_BUILD)/final.inputs: $(TOP_BUILD)/eco.inputs FORCE
 	$(call top_inputs_hash,$< flow/top/finish.tcl flow/top/check_isolation.tcl)
 $(TOP_BUILD)/final.odb: $(TOP_BUILD)/final.inputs $(TOP_BUILD)/eco.odb
-	$(TOP_HOLD_ENV) SDC=constraints/voq_top_layout.sdc $(LAYOUT) flow/top/finish.tcl > $(TOP_BUILD)/final.log 2>&1
+	$(TOP_FINAL_HOLD_ENV) SDC=constraints/voq_top_layout.sdc $(LAYOUT) flow/top/finish.tcl > $(TOP_BUILD)/final.log 2>&1
 
 # the kit's cell layouts and the slice's own merged into the routed DEF
 $(TOP_BUILD)/gds.inputs: $(TOP_BUILD)/final.inputs FORCE
 	$(call top_inputs_hash,$< flow/top/gds.py $(SLICE_GDS))
 $(TOP_BUILD)/final.gds: $(TOP_BUILD)/gds.inputs $(TOP_BUILD)/final.odb
-	$(TOP_ENV) DEF=$(TOP_BUILD)/final.def SLICE_GDS=$(SLICE_GDS) GDS=$@ \
+	$(TOP_FINAL_ENV) DEF=$(TOP_BUILD)/final.def SLICE_GDS=$(SLICE_GDS) GDS=$@ \
 	  klayout -zz -r flow/top/gds.py > $(TOP_BUILD)/gds.log 2>&1
 
 # static drop per rail from the bump map, and VDD again with VDD_SW off
@@ -116,7 +121,7 @@ $(TOP_BUILD)/ir_%.png: $(TOP_BUILD)/ir_%.rpt flow/top/ir_map.py
 
 # the routed top, with the stage flops and the clock trunk in colour, and its ends
 $(TOP_BUILD)/final.png: $(TOP_BUILD)/final.odb flow/top/picture_final.tcl
-	$(TOP_ENV) DEF=$(TOP_BUILD)/final.def IMAGE=$(abspath $@) $(PICTURE_GUI) flow/top/picture_final.tcl \
+	$(TOP_FINAL_ENV) DEF=$(TOP_BUILD)/final.def IMAGE=$(abspath $@) $(PICTURE_GUI) flow/top/picture_final.tcl \
 	  > $(TOP_BUILD)/picture_final.log 2>&1
 
 $(TOP_BUILD)/place.png: $(TOP_BUILD)/place.odb flow/top/picture.tcl

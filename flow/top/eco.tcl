@@ -487,6 +487,97 @@ for {set round 1} {$round <= 3} {incr round} {
 }
 puts "eco: [dict size $swapped] cells at low threshold"
 
+# setup by super-low threshold
+# The credit legs from sch_rx_data run through six full adders, every cell
+# already at low threshold, and the layouts leave them between -2 and +10 ps
+# at SS (runs/top_route_11.rst), while sign-off reads them about 6 ps worse
+# than this session. Ends still within the setup reserve take the super-low
+# twin of each cell on their worst path. The flat check of both levels
+# counts the input ports' budgets from the mean arrival over both levels'
+# registers, which came 16 ps later than this session's reference on
+# top_route_11, so ends behind an input port are taken 16 ps further out.
+# Sign-off read hold on the credit legs about 8 ps worse than this session,
+# so a swap that leaves hold at FF under 10 ps is undone, and hold buffers
+# keep their threshold. The specification allows up to 28% of the cells at
+# super-low threshold.
+set super_hold_margin 10
+set flat_offset 16
+foreach vt $vt_list {
+  set library asap7sc7p5t_28_[string map {VT ""} $vt]_1x_220121a
+  if {[[ord::get_db] findLib $library] eq "NULL"} {
+    read_lef -library $platform/lef/$library.lef
+  }
+}
+# a path from a register runs back through its clock tree, whose cells stay
+proc on_clock_net {db_inst} {
+  foreach iterm [$db_inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return [regexp {^(clkbuf|clock_)} [$db_inst getName]]
+}
+set super_swapped {}
+set super_refused {}
+for {set round 1} {$round <= 3} {incr round} {
+  set ends {}
+  foreach end [find_timing_paths -path_delay max -corner SS -group_path_count 1000 -endpoint_path_count 1 \
+      -slack_max [expr {$setup_reserve + $flat_offset}]] {
+    set from_port [[lindex [[$end path] pins] 0] is_top_level_port]
+    if {[$end slack] * 1e12 < $setup_reserve + ($from_port ? $flat_offset : 0)} {
+      lappend ends $end
+    }
+  }
+  set round_swaps {}
+  foreach end $ends {
+    foreach pin [[$end path] pins] {
+      if {[$pin is_top_level_port]} {
+        continue
+      }
+      set inst [$pin instance]
+      set name [get_full_name $inst]
+      set cell [$inst liberty_cell]
+      if {$cell eq "NULL" || [dict exists $super_swapped $name] || [dict exists $super_refused $name]} {
+        continue
+      }
+      set master [get_name $cell]
+      set db_inst [sta::sta_to_db_inst $inst]
+      if {![regexp {^(.*)_ASAP7_75t_(L|R)$} $master -> base] || [[$db_inst getMaster] isSequential]
+          || [$db_inst isDoNotTouch] || [regexp {^(eco_pad|hold)} $name] || [on_clock_net $db_inst]} {
+        continue
+      }
+      set twin [get_lib_cells -quiet */${base}_ASAP7_75t_SL]
+      if {$twin eq "" || [[ord::get_db] findMaster ${base}_ASAP7_75t_SL] eq "NULL"} {
+        continue
+      }
+      replace_cell [get_cells $name] $twin
+      dict set super_swapped $name $master
+      lappend round_swaps $name
+    }
+  }
+  set kept 0
+  foreach name $round_swaps {
+    set undone 0
+    foreach pin [get_pins -of_objects [get_cells $name] -filter "direction == output"] {
+      if {[get_property $pin slack_min] < $super_hold_margin} {
+        replace_cell [get_cells $name] [get_lib_cells */[dict get $super_swapped $name]]
+        dict unset super_swapped $name
+        dict set super_refused $name 1
+        set undone 1
+        break
+      }
+    }
+    incr kept [expr {!$undone}]
+  }
+  puts [format "eco: super-low round %d, %d ends within reach, %d cells swapped, %d kept" $round [llength $ends] \
+    [llength $round_swaps] $kept]
+  if {$kept == 0} {
+    break
+  }
+}
+puts "eco: [dict size $super_swapped] cells at super-low threshold"
+
 # hold by threshold voltage
 # Flat timing across both levels counts the input ports' budgets from the
 # mean arrival over both levels' registers, and reads hold on the credit
