@@ -61,7 +61,10 @@ set pad_cells {
   HB2xp67_ASAP7_75t_L 18 50
   HB1xp67_ASAP7_75t_L 12 35
 }
-set setup_reserve 14
+# A pad stays while the setup at SS that it leaves keeps this reserve. The
+# flat check of both levels reads the credit legs' setup 16 ps worse than
+# this session, and with 14 ps it missed by 2.0 ps on top_route_11.
+set setup_reserve 18
 # A path that would still miss hold at sign-off (under 13 ps here) may take
 # the smallest pad with a 9 ps reserve, which covers the 8 ps that the
 # sign-off reads worse on the credit paths' setup, on the pin nearest its
