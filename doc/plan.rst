@@ -1362,7 +1362,11 @@ Cell types
 Synthesis maps to the regular and low-threshold cells. SLVT cells are used only where
 timing repair needs them, on the G3 loop and the link address path first, and must stay
 within 28% of the cells at each level. The routed slice has none
-(``runs/slice_power_1.rst``), and the placed top none (``runs/top_place_2.rst``).
+(``runs/slice_power_1.rst``), and the placed top none (``runs/top_place_2.rst``). The
+top's ECO stage gives the ends still within its setup reserve the SLVT twins of their
+cells, clock trees and hold cells excepted: 272 cells on top_route_11, most of them on
+the credit legs from ``sch_rx_data``, which the flat check of both levels reads 16 ps
+worse than the top's own session (``runs/top_route_11.rst``).
 
 Scan
 ====

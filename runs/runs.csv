@@ -63,3 +63,5 @@ top_route_10,voq_top,final,2.4,0,8.1,,0,,,,grids of ir_125_4 and 74 scan-input d
 slice_signoff_6,voq_slice,signoff,29.1,0,9.6,0,0,5007.5,56.1,37733,clean make signoff of 3ef8401 and of 3b29e29: SIGNOFF PASS (27 passed) at the steady window; drop 0.18/0.20%; recorded
 top_signoff_5,voq_top,signoff,,,,,,,,,clean make signoff of 3b29e29 not ended in session (19 sign-off checks passed by 19:50); project checks in the working build pass but clock arrivals 107.0 ps at SS (limit 100 ps)
 ir_125_5,voq_top,final,,,,,,,,,drop at 1.25 x full load on top_route_10 in two sessions (router power; OpenROAD grid without Liberty): top VDD 2.04% VDD_SW 2.18% VSS 2.06% (VDD_SW off 2.05%); slice 0.22%/0.26%; sums 2.26% 2.40% 2.32%; slice bad case fails; working build
+slice_route_12,voq_slice,final,9.8,0,6.7,,,,,,register files under M5 straps of 0.12 um at 0.9 um (halo 0.5 um); flow figures at SS; the slice's registers 272.1 ps after its clock pin in the top (262.0 before)
+top_route_11,voq_top,final,8.4,0,2.6,,,,,,on slice_route_12: clock branch cells fixed; copies of far shared inverters; chain ends traced; 272 super-low cells and 18 ps pad reserve in the ECO stage; sign-off slack run; flat +4.9/+2.5 ps setup +6.6 ps hold; clock arrivals 80.2 ps at SS
