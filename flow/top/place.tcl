@@ -107,7 +107,7 @@ foreach name [lmap inst [$block getInsts] { $inst getName }] {
   }
   set name [$inst getName]_near
   set copy [odb::dbInst_create $block [$inst getMaster] $name]
-  set copy_net [odb::dbNet_create $block $name]
+  set copy_net [odb::dbNet_create $block ${name}_net]
   [$copy findITerm A] connect $input_net
   [$copy findITerm Y] connect $copy_net
   foreach iterm $near {
