@@ -1197,16 +1197,16 @@ with ``VDD_SW`` off.
      - 8 x 4 + 2 x 2 + 9 x 1 mW, the specification's figures for macros accessed every
        cycle
    * - Standard cells of one slice
-     - 13.30 mW
+     - 13.39 mW
      - The busiest slice in the whole buffer's steady window at SS
-       (``runs/buffer_power_4.rst``)
+       (``runs/buffer_power_5.rst``)
    * - One slice at the top
-     - 58.30 mW
+     - 58.39 mW
      - The sum, set as ``macro_mw.voq_slice`` in ``signoff/voq_top.toml``, which the
        project's drop checks read too
    * - The top's own cells
-     - 17.11 mW
-     - The same window (``runs/buffer_power_4.rst``). Sign-off takes its own figure
+     - 16.67 mW
+     - The same window (``runs/buffer_power_5.rst``). Sign-off takes its own figure
        from the workload's steady window.
 
 Full load is the workload's steady window, in which eight cells enter and eight leave
@@ -1323,7 +1323,7 @@ Gating the buses by valid at the ports was the other way, at the cost of a gate 
 valid fan-out of 512 in every ingress leg's budget of 450 ps; it was not taken.
 
 For the whole buffer, the top's workload on the final netlists of both levels
-(``make buffer-power``, ``runs/buffer_power_4.rst``, top_route_10, estimate) gives:
+(``make buffer-power``, ``runs/buffer_power_5.rst``, top_route_11, estimate) gives:
 
 .. list-table:: Power of the whole buffer at SS (estimate)
    :header-rows: 1
@@ -1334,24 +1334,24 @@ For the whole buffer, the top's workload on the final netlists of both levels
      - Memories
      - Total
    * - Full load, ``VDD``
-     - 70.22 mW
-     - 254.91 mW
-     - 325.13 mW
+     - 70.13 mW
+     - 255.09 mW
+     - 325.22 mW
    * - Full load, ``VDD_SW``
-     - 53.13 mW
-     - 254.90 mW
-     - 308.03 mW
+     - 53.46 mW
+     - 255.08 mW
+     - 308.54 mW
    * - Idle, ``VDD``
-     - 10.04 mW
+     - 10.30 mW
      - 9.80 mW
-     - 19.83 mW
+     - 20.10 mW
    * - Idle, ``VDD_SW``
-     - 4.80 mW
+     - 5.25 mW
      - 9.80 mW
-     - 14.60 mW
+     - 15.04 mW
 
-Idle standard-cell power is 14.84 mW, 12.03% of the 123.35 mW at full load, within the
-limit. The top keeps 5.23 of its 17.11 mW at idle and each slice 1.20 mW. An upstream
+Idle standard-cell power is 15.55 mW, 12.58% of the 123.58 mW at full load, within the
+limit. The top keeps 5.05 of its 16.67 mW at idle and each slice 1.31 mW. An upstream
 that drives new data on the buses without valid in every idle cycle raises the figure
 to 21.60% (``runs/buffer_power_2.rst``, top_route_8): the data passes the top's port
 buffers and the hold buffers of the ingress legs and toggles the slices' input pins.

@@ -17,12 +17,12 @@ gds = "$layout/final.gds"
 # Power and drop at sustained full load: the workload's steady window, with
 # eight cells in and eight out in every cycle. Each slice draws its memories
 # at the specification's power (8 x 4 + 2 x 2 + 9 x 1 = 45 mW, every macro
-# accessed every cycle) and its cells at the 13.30 mW of the busiest slice in
-# the whole buffer's steady window (buffer_power_4), 58.30 mW in all.
+# accessed every cycle) and its cells at the 13.39 mW of the busiest slice in
+# the whole buffer's steady window (buffer_power_5), 58.39 mW in all.
 [power]
 from_ns = "steady_start_ns"
 to_ns = "steady_end_ns"
-macro_mw.voq_slice = 58.30
+macro_mw.voq_slice = 58.39
 
 [[mode]]
 name = "func"
