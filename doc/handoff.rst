@@ -2,7 +2,7 @@
 Hand-off views
 ==============
 
-.. |release| replace:: slice_signoff_5 for ``voq_slice`` and top_route_9 (whole run top_signoff_4) for ``voq_top``
+.. |release| replace:: slice_route_12 (run slice_signoff_7) for ``voq_slice`` and top_route_11 (run top_signoff_6) for ``voq_top``
 
 The hand-off holds the views of both levels that chip integration needs, one folder a
 level, ``build/handoff/voq_slice`` and ``build/handoff/voq_top``. They are written by
@@ -14,7 +14,8 @@ with its size and fails when one is missing or empty. The views are build output
 are never committed.
 
 The views of this hand-off come from the layouts of |release|, both of commit
-``e4a58a5``. Both levels are signed off (SIGNOFF PASS in both runs).
+``88c401f``, and were written by ``make handoff`` inside that commit's clean
+``make signoff``, whose top sign-off failed through three net names (top_signoff_6).
 
 Building
 ========
@@ -242,48 +243,48 @@ same at each corner. On the layouts of this hand-off the helper named these:
    * - Slice
      - ``clk_core``
      - SS
-     - ``u_vtime.g_row[22].value[8]$_SDFF_PP0_``
-     - 263.805 ps
+     - ``u_enqueue.capture_data[470]$_DFF_P_``
+     - 279.892 ps
    * - Slice
      - ``clk_core``
      - TT
-     - ``u_enqueue.capture_data[333]$_DFF_P_``
-     - 186.357 ps
+     - ``u_flow_bits.g_group[7].pending_value[14]$_SDFF_PP0_``
+     - 195.248 ps
    * - Slice
      - ``clk_core``
      - FF
-     - ``u_enqueue.write_stage_data[404]$_DFF_P_``
-     - 144.112 ps
+     - ``u_grant_write.egr_data[319]$_SDFF_PP0_``
+     - 147.972 ps
    * - Top
      - ``clk_core``
      - SS
-     - ``u_arbiter.issued_dest[11]$_DFF_P_``
-     - 884.596 ps
+     - ``u_credits.g_destination[20].owed_value[0]$_SDFF_PP0_``
+     - 889.691 ps
    * - Top
      - ``clk_ctrl``
      - SS
-     - ``u_registers.drain_timeout[15]$_SDFFE_PP0P_``
-     - 900.620 ps
+     - ``u_registers.drain_timeout[24]$_SDFFE_PP0P_``
+     - 897.604 ps
    * - Top
      - ``clk_core``
      - TT
-     - ``u_answer_stage.stage[18]$_DFF_P_``
-     - 683.819 ps
+     - ``g_column[3].u_answer_column.stage[33]$_DFF_P_``
+     - 690.364 ps
    * - Top
      - ``clk_ctrl``
      - TT
-     - ``u_axi.axi_rdata[10]$_SDFFE_PP0P_``
-     - 698.391 ps
+     - ``u_axi.data[30]$_SDFFE_PP0P_``
+     - 698.117 ps
    * - Top
      - ``clk_core``
      - FF
-     - ``u_credits.g_destination[9].owed_value[5]$_SDFF_PP0_``
-     - 559.067 ps
+     - ``u_requests.g_slice[4].g_group[1].none_bits[1]$_SDFF_PP1_``
+     - 565.889 ps
    * - Top
      - ``clk_ctrl``
      - FF
-     - ``u_axi.axi_rdata[25]$_SDFFE_PP0P_``
-     - 571.872 ps
+     - ``u_registers.drain_timeout[2]$_SDFFE_PP0P_``
+     - 572.805 ps
 
 The modes of a level name the same registers. The top's registers are its own, since
 the helper leaves the slices out as macros.
@@ -310,41 +311,41 @@ hand-off every figure was the same to 0.001 ps. The setup figures were:
      - ``ing_valid`` (input)
      - ``clk_core``
      - 510 ps
-     - 1,310.478 ps
-     - 1,116.426 ps
+     - 1,107.329 ps
+     - 904.514 ps
    * - Slice
      - ``egr_valid`` (output)
      - ``clk_core``
      - 560 ps
-     - 780.111 ps
-     - 531.028 ps
+     - 787.767 ps
+     - 575.422 ps
    * - Top
      - ``sch_rx_valid`` (input)
      - ``clk_core``
      - 550 ps
-     - 1,885.619 ps
-     - 1,853.326 ps
+     - 1,866.972 ps
+     - 1,847.502 ps
    * - Top
      - ``sch_tx_valid`` (output)
      - ``clk_core``
      - 550 ps
-     - 1,463.842 ps
-     - 1,124.399 ps
+     - 1,431.385 ps
+     - 1,110.490 ps
    * - Top
      - ``axi_awvalid`` (input)
      - ``clk_ctrl``
      - 1,000 ps
-     - 2,967.478 ps
-     - 2,389.027 ps
+     - 2,968.469 ps
+     - 2,493.881 ps
    * - Top
      - ``axi_rvalid`` (output)
      - ``clk_ctrl``
      - 1,000 ps
-     - 2,116.003 ps
-     - 1,186.649 ps
+     - 2,113.366 ps
+     - 1,192.261 ps
 
 With the budget of ``sch_tx_valid`` at 540 ps in the hand-off file, its required time
-read 1,473.842 ps against 1,463.842 ps and the check failed, as it must.
+read 1,441.385 ps against 1,431.385 ps and the check failed, as it must.
 
 Limitations
 ===========
@@ -357,7 +358,7 @@ The views leave out the following.
 * The kit has one set of extraction rules, which sign-off also uses at every corner. The
   flow therefore writes one SPEF a level, and it serves SS, TT and FF alike. The top's
   clock-tree stage writes an SS and an FF SPEF. They were identical in top_eco_1 and
-  have not been compared on top_route_9.
+  have not been compared on top_route_11.
 * The Liberty views cover the ``func`` mode only. ``func_sw_off`` and ``shift`` are given
   by their SDC alone.
 * The Liberty views hold no power data.
@@ -375,7 +376,8 @@ The views leave out the following.
 * Only the ports above were compared between the two SDCs, at SS in the ``func`` mode.
   The other modes and corners use the same text with their own reference registers.
 * The reference registers are those that the helper names in the router's timer.
-  OpenROAD's timer, which sign-off uses, read on the DEF of the same layouts at SS, had
+  OpenROAD's timer, which sign-off uses, read on the DEF of release 1.0's layouts
+  (top_route_9) at SS, had
   the helper name other registers for ``clk_core`` (``u_registers.sts_error$_SDFF_PP0_``
   in the slice, ``u_arbiter.history_dest[26]$_SDFF_PP0_`` at the top) and the same one
   for ``clk_ctrl``. In that timer the required time at ``egr_valid`` read 807.638 ps

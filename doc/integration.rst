@@ -52,8 +52,8 @@ handshake connect on the west edge.
        252.2 um), with ``scan_in`` and ``scan_out`` spread between them over y = 107.8
        to 267.5 um
 
-The positions were read from the layout of top_eco_1. The die of top_route_9, as that
-of top_route_8, is 1 um narrower at the east end, which moves the east pins 1 um west
+The positions were read from the layout of top_eco_1. The die of top_route_8 to
+top_route_11 is 1 um narrower at the east end, which moves the east pins 1 um west
 and leaves every coordinate in the table as it is.
 
 The block routes signals on M1 to M7, and M8 and M9 carry its power mesh. The LEF
@@ -84,7 +84,7 @@ Both rails are at the same voltage, so no level shifter is needed and none of th
 slices retains state. Every output of slices 4 to 7 passes an AND-gate clamp in the
 always-on rows of the top, enabled by the sequencer, and holds 0 while they are
 isolated. The UPF (``doc/power.upf``) states the two domains, their two power states
-and this isolation. On top_route_9 each of the 2,336 switched outputs reaches its named
+and this isolation. On top_route_11 each of the 2,336 switched outputs reaches its named
 clamp before any other cell (``make top-upf-check``). The clamps and the nets into them
 are held out of timing repair from the floorplan on, so no buffer on ``VDD`` takes an
 input from a switched slice.
@@ -147,7 +147,7 @@ The specification's drop limit is 3% a rail at 1.25 times full-load power. It is
 counted from the bumps, so the package and the board are not in it. The drops of the
 two levels add, and the limit is shared as 2.5% for the top and 0.5% for the slice.
 
-.. list-table:: Static drop at 1.25 times full load (ir_125_3, estimate)
+.. list-table:: Static drop at 1.25 times full load (ir_125_6, estimate)
    :header-rows: 1
    :widths: 32 17 17 17 17
 
@@ -157,31 +157,34 @@ two levels add, and the limit is shared as 2.5% for the top and 0.5% for the sli
      - Sum
      - Limit
    * - ``VDD``
-     - 2.06%
-     - 0.32%
+     - 2.15%
+     - 0.23%
      - 2.38%
      - 3.0%
    * - ``VDD_SW``
-     - 1.25%
-     - 0.32%
-     - 1.56%
+     - 2.18%
+     - 0.23%
+     - 2.41%
      - 3.0%
    * - ``VSS``
-     - 1.26%
-     - 0.29%
-     - 1.55%
+     - 2.06%
+     - 0.27%
+     - 2.33%
      - 3.0%
    * - ``VDD`` with ``VDD_SW`` off
-     - 2.06%
-     - 0.32%
+     - 2.15%
+     - 0.23%
      - 2.38%
      - 3.0%
 
-The figures come from the final layouts of top_route_9 and the slice. In the top's
-analysis each slice draws 70.17 mW (1.25 times 56.14 mW) and the top's own cells
-20.19 mW. These are the drop figures for integration. Sign-off's own drop check at the
-workload's power runs in the whole run top_signoff_4. At the workload's power ``VDD``
-drops 1.09% with ``VDD_SW`` off (``make top-ir-sw-off`` on top_route_9).
+The figures come from the final layouts of top_route_11 and slice_route_12, in the
+drop checks of the clean run top_signoff_6. In the top's analysis each slice draws
+72.88 mW (1.25 times 58.30 mW, its memories at the specification's power and its cells
+in the whole buffer's steady window) and the top's own cells 20.93 mW; the analysis
+loads each slice at its centre line, as sign-off's drop check does. These are the drop
+figures for integration. Sign-off's own drop check at full load reads ``VDD`` 1.70%,
+``VDD_SW`` 1.75% and ``VSS`` 1.65% (limit 2.0%) with each slice at 58.39 mW. At the
+workload's power ``VDD`` drops 1.60% with ``VDD_SW`` off (``make top-ir-sw-off``).
 
 The two instances need separate ``VDD_SW`` rails, each with its own regulator, because
 each sequencer must see its own rail's power good fall before it powers up again.
@@ -190,8 +193,8 @@ Power
 =====
 
 The power of the whole buffer was taken on the final netlists and parasitics of
-top_route_9 and the slice, at SS in the ``func`` mode, with the activity of the top's
-workload at 8 cells in and out per cycle (buffer_power_3). The memories have typical
+top_route_11 and slice_route_12, at SS in the ``func`` mode, with the activity of the
+top's workload at 8 cells in and out per cycle (buffer_power_5). The memories have typical
 views only, so every figure is an estimate.
 
 .. list-table:: Power of one block by rail
@@ -203,31 +206,31 @@ views only, so every figure is an estimate.
      - Memories
      - Total
    * - Full load, ``VDD``
-     - 69.00 mW
-     - 254.94 mW
-     - 323.94 mW
+     - 70.13 mW
+     - 255.09 mW
+     - 325.22 mW
    * - Full load, ``VDD_SW``
-     - 52.93 mW
-     - 254.93 mW
-     - 307.86 mW
+     - 53.46 mW
+     - 255.08 mW
+     - 308.54 mW
    * - Full load, both
-     - 121.93 mW
-     - 509.87 mW
-     - 631.80 mW
+     - 123.58 mW
+     - 510.17 mW
+     - 633.76 mW
    * - Idle, ``VDD``
-     - 9.85 mW
+     - 10.30 mW
      - 9.80 mW
-     - 19.64 mW
+     - 20.10 mW
    * - Idle, ``VDD_SW``
-     - 4.60 mW
+     - 5.25 mW
      - 9.80 mW
-     - 14.39 mW
+     - 15.04 mW
    * - Idle, both
-     - 14.45 mW
+     - 15.55 mW
      - 19.59 mW
-     - 34.04 mW
+     - 35.14 mW
 
-Idle standard-cell power is 11.85% of full load, within the specification's 15%. The
+Idle standard-cell power is 12.58% of full load, within the specification's 15%. The
 idle figure assumes that the upstream holds ``ing<i>_flow`` and ``ing<i>_data`` while
 ``ing<i>_valid`` is 0, as the interface document states: the buses reach the slices'
 pins through the top without a register. An upstream that drives new data on them in
@@ -259,10 +262,10 @@ Clocks
 only at a ``clk_core`` edge that ends a cycle with ``ctrl_phase`` = 1.
 
 The clock tree inside the block balances the top's registers with the slices'. On
-top_route_9 the arrivals over the registers of both levels are as follows
+top_route_11 the arrivals over the registers of both levels are as follows
 (``make top-clock-arrivals``, without derates).
 
-.. list-table:: Clock arrivals over both levels' registers, top_route_9
+.. list-table:: Clock arrivals over both levels' registers, top_route_11
    :header-rows: 1
    :widths: 20 40 40
 
@@ -270,14 +273,14 @@ top_route_9 the arrivals over the registers of both levels are as follows
      - Spread
      - Top's mean less the slices'
    * - SS
-     - 63.0 ps
-     - +4.2 ps
+     - 80.2 ps
+     - -17.5 ps
    * - FF
-     - 44.2 ps
-     - +6.9 ps
+     - 46.0 ps
+     - +1.6 ps
 
 The timing views give the insertion from the ``clk_core`` pin, derated and depending on
-the pin's slew. It has not been read from the views of top_route_9.
+the pin's slew. It has not been read from the views of top_route_11.
 
 Port budgets
 ============
@@ -342,29 +345,30 @@ each reaches its synchronizer beside its pin within 500 ps, and ``rst_core_n`` c
 the copies of the sequencer's controls within 2 ns. ``test_mode`` and ``scan_en`` are
 static in the functional modes and held by case analysis.
 
-On top_route_9 the block passes sign-off's slack and electrical checks, each run on its
-own, with +6.0 ps of setup and +2.1 ps of hold over every mode and corner, and meets
-every port budget. Flat timing across both levels (``make top-flat-timing``) passes on
-the same layout.
+On top_route_11 the block passes sign-off's slack and electrical checks with +8.4 ps of
+setup and +2.6 ps of hold over every mode and corner, and meets every port budget. Flat
+timing across both levels (``make top-flat-timing``) passes on the same layout.
 
-.. list-table:: Flat timing, top_route_9
+.. list-table:: Flat timing, top_route_11
    :header-rows: 1
    :widths: 30 70
 
    * - Check
      - Slack
    * - Setup, ``func``, SS
-     - +14.6 ps
+     - +4.9 ps
    * - Setup, ``func_sw_off``, SS
-     - +7.7 ps
+     - +2.5 ps
    * - Setup, ``shift``, SS
-     - +411.7 ps
+     - +404.6 ps
    * - Hold, ``func`` / ``func_sw_off`` / ``shift``, FF
-     - +3.6 / +2.4 / +3.6 ps
+     - +6.6 / +6.6 / +6.6 ps
 
 The tightest paths are the credit legs from ``sch_rx_data`` into ``u_sch_rx``, where the
 credit sum meets setup and the lane compare meets hold at the same registers. Flat
-timing counts the port budgets from the mean arrival over both levels' registers.
+timing counts the port budgets from the mean arrival over both levels' registers, which
+comes 17.5 ps after the top's own at SS; the top's ECO stage gives these legs 272
+super-low-threshold cells (``runs/top_route_11.rst``).
 
 Resets and power-up
 ===================
@@ -382,7 +386,7 @@ At power-on, with ``VDD`` up:
 1. ``clk_core`` runs, ``test_mode`` is 0 and both resets are low. The reset port clears
    the copies of the sequencer's controls at once, so every slice is in reset and
    slices 4 to 7 are isolated. From the first ``clk_core`` edge of the reset,
-   ``pwr_sw_en`` is 0 and no control output is unknown (reset check on top_route_9).
+   ``pwr_sw_en`` is 0 and no control output is unknown (reset check on top_route_11).
 2. ``rst_ctrl_n`` is released, then ``rst_core_n``. The testbench holds both low for 6
    cycles and ``rst_core_n`` for 10 more. The interface sets no shortest assertion, and
    none shorter than this has been simulated.
@@ -452,14 +456,14 @@ mode, so shifting neither clamps the chains nor toggles the regulator.
      - ``VDD_SW``
 
 The chains hold 43,389 flops in all, and a shift through every chain passes on the
-final netlists of top_route_9 and the slice. Before chains 8 to 15 are used, slices 4
+final netlists of top_route_11 and the slice. Before chains 8 to 15 are used, slices 4
 to 7 must be powered up and in ``ON`` in the functional mode, and ``test_mode`` raised
 after that, because the sequencer holds its state in test mode. After a core reset in
 test mode the slices stay in reset and slices 4 to 7 stay off.
 
 Each slice has a memory BIST controller that runs March C- over its 19 macros in turn.
 It is started and read through the slice registers over AXI4-Lite, in the functional
-mode. In a simulation of the final netlists of top_route_9 and the slice, driven at the
+mode. In a simulation of the final netlists of top_route_11 and the slice, driven at the
 block's ports as in top_bist_1, all 152 macros pass (``make top-bist``).
 
 .. list-table:: BIST registers of slice i (byte addresses)
@@ -519,14 +523,13 @@ Views
 Status
 ======
 
-Both levels are signed off. One ``make signoff`` from a clean checkout of commit
-``e4a58a5`` rebuilt both layouts and ended in SIGNOFF PASS at each level. The slice's
-run slice_signoff_5 has +50.5 ps of setup, +5.7 ps of hold and 106.97 mW at SS on the
-workload (estimate); the slice has 28,516 cells at synthesis and covers 37,003 um2.
-
-The top's layout is top_route_9, and its run top_signoff_4 passes every check of the
-sign-off command, the constraint audit and DRC included, with +6.0 ps of setup and
-+2.1 ps of hold. The project's own checks pass on the same layouts: flat timing across
-both levels, scan shift, reset, clamp simulation, memory BIST, power intent, the clamps
-by name, clock arrivals and SLVT share (0% at both levels). ``signoff/pending`` is
-empty.
+Release 1.0 (tag ``v1.0``) is signed off at both levels. Release 1.0.1 is not tagged
+yet. One ``make signoff`` from a clean checkout of commit ``88c401f`` rebuilt both
+layouts (top_signoff_6): the slice signed off (slice_signoff_7: +39.3 ps of setup,
++5.0 ps of hold, 122.70 mW at SS on the workload, estimate), and every project check
+passed, the whole buffer's power and the drops at 1.25 times full load among them. The
+top's sign-off passed every check but those that the names of three nets broke; commit
+``613e9fe`` renamed them, and on its layouts, otherwise the same, sign-off's parasitics,
+slack (+8.4 ps of setup, +2.6 ps of hold), electrical, corners, LVS, equivalence, power
+and drop checks passed. The clean ``make signoff`` of commit ``8180533`` that must show
+all of it in one run had not ended at this commit. ``signoff/pending`` is empty.

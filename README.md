@@ -9,88 +9,82 @@ scheduler into grants, reports arrivals back, holds the AXI4-Lite registers
 and sequences the switched supply of slices 4 to 7. The slice is hardened once
 and placed eight times in the top.
 
-<img src="runs/top_route_10.png" alt="routed top" width="900">
+<img src="runs/top_route_11.png" alt="routed top" width="900">
 
-The routed top (1,323.088 x 268.92 um, run top_route_10): the eight slices in
+The routed top (1,323.088 x 268.92 um, run top_route_11): the eight slices in
 two rows, the switched row north, the end regions west and east, and the
 registered stages in the channel between the rows.
 
 ## Targets and results
 
-The layouts of this commit are those of release 1.0.1 in progress
-(top_route_10 on the slice of slice_signoff_6), which take power and drop at
-sustained full load, the workload's steady window. The slice's figures come
-from one `make signoff` on a clean checkout of commit `3b29e29`, which gave
-the same layouts. That run's top sign-off had not ended when these figures
-were written, so the top's come from sign-off runs of single checks and from
-the project's checks on the same layouts in a working build
-(`runs/top_signoff_5.rst`). Figures that rest on the memories' typical-only
-views are estimates.
+The figures below come from one `make signoff` on a clean checkout of
+commit `88c401f` (top_signoff_6), which rebuilt both layouts (slice_route_12,
+top_route_11), signed off the slice (slice_signoff_7) and ran every project
+check with its bad case, the whole buffer's power (buffer_power_5) and the
+drop at 1.25 times full load (ir_125_6) beside the top's sign-off, in 1 h
+36 min (release 1.0: 4 h 26 min). Its top sign-off failed only through the
+names of three nets, which commit `613e9fe` changed; this commit's layouts
+are the same, DEF and netlist, but for those names, and sign-off's
+parasitics, slack, electrical, corners, LVS, equivalence, power and drop
+checks passed on them. One `make signoff` from a clean checkout of commit
+`8180533` was running when this was written. Figures that rest on the
+memories' typical-only views are estimates.
 
 | Target | Limit | Slice | Top | Run |
 | --- | --- | --- | --- | --- |
-| Core clock, setup at SS with OCV, every mode | 1.111 ns | +29.1 ps | +2.4 ps; flat across both levels +7.0 ps (func), +5.2 ps (func_sw_off), +403.2 ps (shift) | slice_signoff_6; top_route_10 (`--only slack`), top_signoff_5 |
-| Hold at SS and FF, every mode | 0 | +9.6 ps | +8.1 ps; flat +7.5 ps (func), +8.1 ps (func_sw_off), +7.5 ps (shift) | slice_signoff_6; top_route_10, top_signoff_5 |
-| Port budgets | ingress 450 ps, egress 500 ps, scheduler 550 ps, AXI4-Lite 1,000 ps | pass | pass, at sign-off and flat | slice_signoff_6; top_route_10 |
-| Cells in and out per cycle, sustained | 1 a slice, 8 at the top | 1.000, 1.000 | 8.000, 8.000 | slice_signoff_6; buffer_power_4 |
-| Back-to-back grants of one destination, 1,000 cycles | 1 cell a cycle | 1.000 | 1.000 | slice_signoff_6; top_signoff_4 (RTL and bench unchanged) |
-| Grant to first egress word | 8 cycles | 6 cycles | | slice_signoff_6 |
-| Static drop at 1.25 times full load, a rail, both levels | 3% (2.5% top, 0.5% slice) | 0.22% `VDD`, 0.26% `VSS` | `VDD` 2.04%, `VDD_SW` 2.18%, `VSS` 2.06%; sums 2.26%, 2.40%, 2.32% | ir_125_5 (working build) |
-| Static drop at full load, sign-off's own check | 2.0% top, 0.4% slice, a rail | 0.18% `VDD`, 0.20% `VSS` | 1.63% `VDD`, 1.75% `VDD_SW`, 1.65% `VSS` (build before the scan-input cells) | slice_signoff_6; ir_125_4 |
-| Drop of VDD with VDD_SW off | 3% | | 2.05% at 1.25 times full load (sum 2.27%); 1.60% at the workload | ir_125_5 (working build) |
-| Idle standard-cell power, all slices on | 15% of full load | 11.44% (estimate) | 12.03% for the whole buffer (estimate) | slice_signoff_6; buffer_power_4 |
-| Power at full load, whole buffer | reported | | 123.35 mW of cells, 509.82 mW of memories (estimate) | buffer_power_4 |
-| SLVT share | 28% of cells | 0% | 0% | slice_signoff_6; top_signoff_5 |
-| Die, outline at RTL freeze | 37,003 um2 slice, 355,806 um2 top | 311.472 x 118.8 um | 1,323.088 x 268.92 um | slice_signoff_6; top_route_10 |
-| Cells at synthesis | 1.5 x plan: 48,000 slice, 26,100 top | 28,516 | 24,280 (RTL unchanged since release 1.0) | slice_signoff_6; top_signoff_4 |
-| Memory BIST in simulation of the final netlist | every macro passes | 19 of 19 | 152 of 152, read through AXI4-Lite | slice_signoff_6; top_signoff_5 |
-| Four-state clamp simulation of the final netlists | no unknown past a clamp; slices 4 to 7 pass again after power-up | | pass | top_signoff_5 |
-| Power intent against the final netlist | every switched output through a named clamp in an always-on row | | 2,336 of 2,336 | top_signoff_5 |
-| Clock arrival over both levels' registers | spread 100 ps, top less slices 30 ps | | **107.0 ps**, -2.5 ps (SS); 60.2 ps, +7.2 ps (FF) | top_signoff_5 |
+| Core clock, setup at SS with OCV, every mode | 1.111 ns | +39.3 ps | +8.4 ps; flat across both levels +4.9 ps (func), +2.5 ps (func_sw_off), +404.6 ps (shift) | slice_signoff_7; top_signoff_6 |
+| Hold at SS and FF, every mode | 0 | +5.0 ps | +2.6 ps; flat +6.6 ps at FF in every mode | slice_signoff_7; top_signoff_6 |
+| Port budgets | ingress 450 ps, egress 500 ps, scheduler 550 ps, AXI4-Lite 1,000 ps | pass | pass, at sign-off and flat | slice_signoff_7; top_signoff_6 |
+| Cells in and out per cycle, sustained | 1 a slice, 8 at the top | 1.000, 1.000 | 8.000, 8.000 | slice_signoff_7; buffer_power_5 |
+| Back-to-back grants of one destination, 1,000 cycles | 1 cell a cycle | 1.000 | 1.000 | slice_signoff_7; top_signoff_6 |
+| Grant to first egress word | 8 cycles | 6 cycles | | slice_signoff_7 |
+| Static drop at 1.25 times full load, a rail, both levels | 3% (2.5% top, 0.5% slice) | 0.23% `VDD`, 0.27% `VSS` | `VDD` 2.15%, `VDD_SW` 2.18%, `VSS` 2.06%; sums 2.38%, 2.41%, 2.33% | ir_125_6 |
+| Static drop at full load, sign-off's own check | 2.0% top, 0.4% slice, a rail | 0.256% `VDD`, 0.269% `VSS` | 1.70% `VDD`, 1.75% `VDD_SW`, 1.65% `VSS` | slice_signoff_7; top_signoff_6 |
+| Drop of VDD with VDD_SW off | 3% | | 2.15% at 1.25 times full load (sum 2.38%); 1.60% at the workload | ir_125_6 |
+| Idle standard-cell power, all slices on | 15% of full load | 12.00% (estimate) | 12.58% for the whole buffer (estimate) | top_signoff_6; buffer_power_5 |
+| Power at full load, whole buffer | reported | | 123.58 mW of cells, 510.17 mW of memories (estimate) | buffer_power_5 |
+| SLVT share | 28% of cells | 0% | 0.39% (272 cells from the ECO stage) | top_signoff_6 |
+| Die, outline at RTL freeze | 37,003 um2 slice, 355,806 um2 top | 311.472 x 118.8 um | 1,323.088 x 268.92 um | slice_signoff_7; top_signoff_6 |
+| Cells at synthesis | 1.5 x plan: 48,000 slice, 26,100 top | 28,516 | 24,135 | slice_signoff_7; top_signoff_6 |
+| Memory BIST in simulation of the final netlist | every macro passes | 19 of 19 | 152 of 152, read through AXI4-Lite | slice_signoff_7; top_signoff_6 |
+| Four-state clamp simulation of the final netlists | no unknown past a clamp; slices 4 to 7 pass again after power-up | | pass | top_signoff_6 |
+| Power intent against the final netlist | every switched output through a named clamp in an always-on row | | 2,336 of 2,336 | top_signoff_6 |
+| Clock arrival over both levels' registers | spread 100 ps, top less slices 30 ps | | 80.2 ps, -17.5 ps (SS); 46.0 ps, +1.6 ps (FF) | top_signoff_6 |
 
 ## Status
 
-Release 1.0 (tag `v1.0`) is signed off at both levels. Release 1.0.1 is in
-progress and not tagged. Against release 1.0 it takes power and drop at
+Release 1.0 (tag `v1.0`) is signed off at both levels. Release 1.0.1 is
+not tagged yet: its layouts have passed every check of sign-off and of the
+project in the clean run top_signoff_6 or, for the checks that the three net
+names broke there, in sign-off runs of single checks on commit `613e9fe`; the
+clean `make signoff` of commit `8180533` that must show all of it in one run
+had not ended at this commit. Against release 1.0 it takes power and drop at
 sustained full load at both levels, runs the project's drop checks in the
-solver and load model of sign-off's drop check, widens the slice's M5 straps
-over its register files, adds a centre-line M7 pair over each slice at the
-top, pads 74 scan inputs in the top's ECO stage for hold in shift, runs the
-power and drop checks inside `make signoff`, and hands over IR maps, power
-tables and SDC that stand alone (`runs/ir_125_4.rst`,
-`runs/top_route_10.rst`).
+solver and load model of sign-off's drop check, puts the slice's register
+files under M5 straps at half the core's pitch, adds a centre-line M7 pair
+over each slice at the top, holds the top's clock-tree branch cells in place,
+copies shared inverters that the placement pulled away from their drivers,
+gives the credit legs super-low-threshold cells and pads 74 scan inputs in
+the ECO stage, runs the power and drop checks inside `make signoff`, and
+hands over IR maps, power tables and SDC that stand alone
+(`runs/ir_125_4.rst`, `runs/top_route_11.rst`, [doc/handoff.rst](doc/handoff.rst)).
 
-Closed on the layouts of this commit:
+Weaknesses that stay:
 
-- slice: whole sign-off from a clean checkout (slice_signoff_6), scan shift,
-  reset check, SLVT share and idle ratio
-- top: sign-off's size, structure, equivalence, design, crossings, RTL,
-  bench, gate-level runs, coverage, mutants, placement, grid, macros,
-  parasitics, electrical, slack, corners, power and LVS checks in the clean
-  run (its DRC failed, below); flat timing, scan shift through 16 chains, the reset and clamp
-  simulations, memory BIST of all 152 macros, the power intent check, the
-  clamps by name and the SLVT share in the working build
-- power of the whole buffer at full load and idle (buffer_power_4)
-- drop at full load in sign-off's check at both levels, and at 1.25 times
-  full load within 3% a rail in the project's checks (ir_125_5, working
-  build), whose load model and figures now agree with sign-off's
-
-Open:
-
-- one `make signoff` from a clean checkout of this commit to its end: the
-  top's routing, drop, DRC and constraint audit on these layouts, the drop
-  checks at 1.25 times full load and the hand-off views inside that run, and
-  its length against release 1.0's 4 h 26 min; then the tag `v1.0.1`
-- DRC: the top's DRC in that run failed rule M4.W.3 with 4,909 markers,
-  all on the M4 of the new vias over the slices' register files; the grid
-  over them must change to the variant with 0.12 um straps at 0.9 um
-  (`runs/top_signoff_5.rst`)
-- clock arrivals: the spread over both levels' registers is 107.0 ps at SS
-  against 100 ps, since slice 7's clock pin is reached 12 to 37 ps after the
-  other slices' (`runs/top_signoff_5.rst`); release 1.0's layout read 63.0 ps
-- the thinnest setup is on the credit legs from `sch_rx_data` into the
-  top's credit registers, +2.4 ps at sign-off; the plan (Scheduler link)
-  gives what a register at the pins would cost
+- the credit legs from `sch_rx_data` into the top's credit registers keep a
+  few picoseconds: +2.6 ps of hold at sign-off and +2.5 ps of setup in the
+  flat check, whose reference comes 16 ps later, since the clock tree
+  balances the top's registers to a slice insertion of 262 ps where this
+  slice takes 272 ps (top's registers 17.5 ps before the slices' at SS); the
+  plan (Scheduler link) gives what a register at the pins would cost
+- the ECO stage's round of low-threshold twins also takes clock-tree cells
+  (15 clock buffers of the final netlist); the clock arrival check passes
+  with them
+- sign-off's DRC of the top ran on 719 of the die's 3,591 windows
+- the idle figure holds only while the upstream keeps the ingress buses
+  still without valid ([doc/interface.rst](doc/interface.rst)); an upstream
+  that changes them in every idle cycle raised it to 21.60% on top_route_8
+  (`runs/buffer_power_2.rst`), which the next release takes on
 
 `signoff/pending` is empty. The RTL was frozen at commit `13dcc5b` and has
 changed since by review and failing runs (review rows L10, L11, D1 to D8,
