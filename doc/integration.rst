@@ -523,13 +523,16 @@ Views
 Status
 ======
 
-Release 1.0 (tag ``v1.0``) is signed off at both levels. Release 1.0.1 is not tagged
-yet. One ``make signoff`` from a clean checkout of commit ``88c401f`` rebuilt both
-layouts (top_signoff_6): the slice signed off (slice_signoff_7: +39.3 ps of setup,
-+5.0 ps of hold, 122.70 mW at SS on the workload, estimate), and every project check
-passed, the whole buffer's power and the drops at 1.25 times full load among them. The
-top's sign-off passed every check but those that the names of three nets broke; commit
-``613e9fe`` renamed them, and on its layouts, otherwise the same, sign-off's parasitics,
-slack (+8.4 ps of setup, +2.6 ps of hold), electrical, corners, LVS, equivalence, power
-and drop checks passed. The clean ``make signoff`` of commit ``8180533`` that must show
-all of it in one run had not ended at this commit. ``signoff/pending`` is empty.
+Release 1.0.1 is signed off at both levels. One ``make signoff`` from a clean checkout
+of commit ``8180533`` rebuilt both layouts and ended in SIGNOFF PASS at each level, with
+every project check passing, the whole buffer's power and the drops at 1.25 times full
+load among them, and wrote the hand-off views. The slice's run slice_signoff_8 has
++39.3 ps of setup, +5.0 ps of hold and 122.70 mW at SS on the workload (estimate); the
+slice has 28,516 cells at synthesis and covers 37,003 um2.
+
+The top's layout is top_route_11, and its run top_signoff_7 passes every check of the
+sign-off command, the constraint audit and DRC included, with +8.4 ps of setup and
++2.6 ps of hold. The project's own checks pass on the same layouts: flat timing across
+both levels, scan shift, reset, clamp simulation, memory BIST, power intent, the clamps
+by name, clock arrivals and SLVT share (0% in the slice, 0.39% at the top).
+``signoff/pending`` is empty.

@@ -65,3 +65,6 @@ top_signoff_5,voq_top,signoff,,,,,,,,,clean make signoff of 3b29e29 not ended in
 ir_125_5,voq_top,final,,,,,,,,,drop at 1.25 x full load on top_route_10 in two sessions (router power; OpenROAD grid without Liberty): top VDD 2.04% VDD_SW 2.18% VSS 2.06% (VDD_SW off 2.05%); slice 0.22%/0.26%; sums 2.26% 2.40% 2.32%; slice bad case fails; working build
 slice_route_12,voq_slice,final,9.8,0,6.7,,,,,,register files under M5 straps of 0.12 um at 0.9 um (halo 0.5 um); flow figures at SS; the slice's registers 272.1 ps after its clock pin in the top (262.0 before)
 top_route_11,voq_top,final,8.4,0,2.6,,,,,,on slice_route_12: clock branch cells fixed; copies of far shared inverters; chain ends traced; 272 super-low cells and 18 ps pad reserve in the ECO stage; sign-off slack run; flat +4.9/+2.5 ps setup +6.6 ps hold; clock arrivals 80.2 ps at SS
+slice_signoff_8,voq_slice,signoff,39.3,0,5.0,0,0,4982.8,56.1,,release 1.0.1: clean make signoff of 8180533: SIGNOFF PASS (27 passed); drop 0.256/0.269%; recorded
+top_signoff_7,voq_top,signoff,8.4,0,2.6,0,0,7310.7,,24135,release 1.0.1: clean make signoff of 8180533 in 1 h 40 min: SIGNOFF PASS (28 passed) with every project check, power, drops and hand-off; drop 1.70/1.75/1.65%; recorded
+top_signoff_6,voq_top,signoff,8.4,0,2.6,,,,,,clean make signoff of 88c401f in 1 h 36 min: slice PASS; top FAIL only through three net names (fixed in 613e9fe)

@@ -10,18 +10,18 @@ voq_slice,bench_ingress_cells_per_cycle,1
 voq_slice,bench_queues_emptied_with_grants_in_flight,92
 voq_slice,bench_steady_end_ns,5435.6
 voq_slice,bench_steady_start_ns,991.6
-voq_slice,cell_area_um2,5007.47
+voq_slice,cell_area_um2,4982.77
 voq_slice,core_area_um2,36078.2
 voq_slice,die_area_um2,37002.9
 voq_slice,excepted_endpoints,0
 voq_slice,exceptions,2
-voq_slice,hold_slack_ns,0.009641
+voq_slice,hold_slack_ns,0.004972
 voq_slice,period_ns,1.111
-voq_slice,power_mw,122.568
-voq_slice,setup_slack_ns,0.029087
+voq_slice,power_mw,122.698
+voq_slice,setup_slack_ns,0.039274
 voq_slice,synth_cells,28516
 voq_slice,timed_endpoints,27964
-voq_slice,wire_length_um,433074
+voq_slice,wire_length_um,442831
 voq_top,bench_all_pairs_credits_per_cycle,4
 voq_top,bench_all_pairs_egress_cells_per_cycle,3.921
 voq_top,bench_all_pairs_longest_wait_grants,60
@@ -36,17 +36,17 @@ voq_top,bench_ingress_cells_per_cycle,8
 voq_top,bench_queues_emptied_with_grants_in_flight,394
 voq_top,bench_steady_end_ns,2267.9
 voq_top,bench_steady_start_ns,1155.9
-voq_top,cell_area_um2,7122.9
+voq_top,cell_area_um2,7310.69
 voq_top,core_area_um2,352362
 voq_top,die_area_um2,355805
 voq_top,excepted_endpoints,6832
 voq_top,exceptions,15
-voq_top,hold_slack_ns,0.00215
+voq_top,hold_slack_ns,0.002624
 voq_top,max_delays_ns,2.5
 voq_top,multicycles,3
 voq_top,period_ns,1.111
-voq_top,power_mw,459.867
-voq_top,setup_slack_ns,0.005981
-voq_top,synth_cells,24280
+voq_top,power_mw,483.463
+voq_top,setup_slack_ns,0.008389
+voq_top,synth_cells,24135
 voq_top,timed_endpoints,37487
-voq_top,wire_length_um,737123
+voq_top,wire_length_um,744089

@@ -18,47 +18,43 @@ registered stages in the channel between the rows.
 ## Targets and results
 
 The figures below come from one `make signoff` on a clean checkout of
-commit `88c401f` (top_signoff_6), which rebuilt both layouts (slice_route_12,
-top_route_11), signed off the slice (slice_signoff_7) and ran every project
-check with its bad case, the whole buffer's power (buffer_power_5) and the
-drop at 1.25 times full load (ir_125_6) beside the top's sign-off, in 1 h
-36 min (release 1.0: 4 h 26 min). Its top sign-off failed only through the
-names of three nets, which commit `613e9fe` changed; this commit's layouts
-are the same, DEF and netlist, but for those names, and sign-off's
-parasitics, slack, electrical, corners, LVS, equivalence, power and drop
-checks passed on them. One `make signoff` from a clean checkout of commit
-`8180533` was running when this was written. Figures that rest on the
-memories' typical-only views are estimates.
+commit `8180533` (release 1.0.1, tag `v1.0.1`), which rebuilt both layouts
+(slice_route_12, top_route_11), ran the sign-off command at both levels
+(slice_signoff_8, top_signoff_7) and every project check with its bad case,
+the whole buffer's power (buffer_power_5) and the drop at 1.25 times full
+load (ir_125_6) beside the top's sign-off, and wrote the hand-off views, in
+1 h 40 min (release 1.0: 4 h 26 min). Later commits change records only.
+Figures that rest on the memories' typical-only views are estimates.
 
 | Target | Limit | Slice | Top | Run |
 | --- | --- | --- | --- | --- |
-| Core clock, setup at SS with OCV, every mode | 1.111 ns | +39.3 ps | +8.4 ps; flat across both levels +4.9 ps (func), +2.5 ps (func_sw_off), +404.6 ps (shift) | slice_signoff_7; top_signoff_6 |
-| Hold at SS and FF, every mode | 0 | +5.0 ps | +2.6 ps; flat +6.6 ps at FF in every mode | slice_signoff_7; top_signoff_6 |
-| Port budgets | ingress 450 ps, egress 500 ps, scheduler 550 ps, AXI4-Lite 1,000 ps | pass | pass, at sign-off and flat | slice_signoff_7; top_signoff_6 |
-| Cells in and out per cycle, sustained | 1 a slice, 8 at the top | 1.000, 1.000 | 8.000, 8.000 | slice_signoff_7; buffer_power_5 |
-| Back-to-back grants of one destination, 1,000 cycles | 1 cell a cycle | 1.000 | 1.000 | slice_signoff_7; top_signoff_6 |
-| Grant to first egress word | 8 cycles | 6 cycles | | slice_signoff_7 |
+| Core clock, setup at SS with OCV, every mode | 1.111 ns | +39.3 ps | +8.4 ps; flat across both levels +4.9 ps (func), +2.5 ps (func_sw_off), +404.6 ps (shift) | slice_signoff_8; top_signoff_7 |
+| Hold at SS and FF, every mode | 0 | +5.0 ps | +2.6 ps; flat +6.6 ps at FF in every mode | slice_signoff_8; top_signoff_7 |
+| Port budgets | ingress 450 ps, egress 500 ps, scheduler 550 ps, AXI4-Lite 1,000 ps | pass | pass, at sign-off and flat | slice_signoff_8; top_signoff_7 |
+| Cells in and out per cycle, sustained | 1 a slice, 8 at the top | 1.000, 1.000 | 8.000, 8.000 | slice_signoff_8; buffer_power_5 |
+| Back-to-back grants of one destination, 1,000 cycles | 1 cell a cycle | 1.000 | 1.000 | slice_signoff_8; top_signoff_7 |
+| Grant to first egress word | 8 cycles | 6 cycles | | slice_signoff_8 |
 | Static drop at 1.25 times full load, a rail, both levels | 3% (2.5% top, 0.5% slice) | 0.23% `VDD`, 0.27% `VSS` | `VDD` 2.15%, `VDD_SW` 2.18%, `VSS` 2.06%; sums 2.38%, 2.41%, 2.33% | ir_125_6 |
-| Static drop at full load, sign-off's own check | 2.0% top, 0.4% slice, a rail | 0.256% `VDD`, 0.269% `VSS` | 1.70% `VDD`, 1.75% `VDD_SW`, 1.65% `VSS` | slice_signoff_7; top_signoff_6 |
+| Static drop at full load, sign-off's own check | 2.0% top, 0.4% slice, a rail | 0.256% `VDD`, 0.269% `VSS` | 1.70% `VDD`, 1.75% `VDD_SW`, 1.65% `VSS` | slice_signoff_8; top_signoff_7 |
 | Drop of VDD with VDD_SW off | 3% | | 2.15% at 1.25 times full load (sum 2.38%); 1.60% at the workload | ir_125_6 |
-| Idle standard-cell power, all slices on | 15% of full load | 12.00% (estimate) | 12.58% for the whole buffer (estimate) | top_signoff_6; buffer_power_5 |
+| Idle standard-cell power, all slices on | 15% of full load | 12.00% (estimate) | 12.58% for the whole buffer (estimate) | top_signoff_7; buffer_power_5 |
 | Power at full load, whole buffer | reported | | 123.58 mW of cells, 510.17 mW of memories (estimate) | buffer_power_5 |
-| SLVT share | 28% of cells | 0% | 0.39% (272 cells from the ECO stage) | top_signoff_6 |
-| Die, outline at RTL freeze | 37,003 um2 slice, 355,806 um2 top | 311.472 x 118.8 um | 1,323.088 x 268.92 um | slice_signoff_7; top_signoff_6 |
-| Cells at synthesis | 1.5 x plan: 48,000 slice, 26,100 top | 28,516 | 24,135 | slice_signoff_7; top_signoff_6 |
-| Memory BIST in simulation of the final netlist | every macro passes | 19 of 19 | 152 of 152, read through AXI4-Lite | slice_signoff_7; top_signoff_6 |
-| Four-state clamp simulation of the final netlists | no unknown past a clamp; slices 4 to 7 pass again after power-up | | pass | top_signoff_6 |
-| Power intent against the final netlist | every switched output through a named clamp in an always-on row | | 2,336 of 2,336 | top_signoff_6 |
-| Clock arrival over both levels' registers | spread 100 ps, top less slices 30 ps | | 80.2 ps, -17.5 ps (SS); 46.0 ps, +1.6 ps (FF) | top_signoff_6 |
+| SLVT share | 28% of cells | 0% | 0.39% (272 cells from the ECO stage) | top_signoff_7 |
+| Die, outline at RTL freeze | 37,003 um2 slice, 355,806 um2 top | 311.472 x 118.8 um | 1,323.088 x 268.92 um | slice_signoff_8; top_signoff_7 |
+| Cells at synthesis | 1.5 x plan: 48,000 slice, 26,100 top | 28,516 | 24,135 | slice_signoff_8; top_signoff_7 |
+| Memory BIST in simulation of the final netlist | every macro passes | 19 of 19 | 152 of 152, read through AXI4-Lite | slice_signoff_8; top_signoff_7 |
+| Four-state clamp simulation of the final netlists | no unknown past a clamp; slices 4 to 7 pass again after power-up | | pass | top_signoff_7 |
+| Power intent against the final netlist | every switched output through a named clamp in an always-on row | | 2,336 of 2,336 | top_signoff_7 |
+| Clock arrival over both levels' registers | spread 100 ps, top less slices 30 ps | | 80.2 ps, -17.5 ps (SS); 46.0 ps, +1.6 ps (FF) | top_signoff_7 |
 
 ## Status
 
-Release 1.0 (tag `v1.0`) is signed off at both levels. Release 1.0.1 is
-not tagged yet: its layouts have passed every check of sign-off and of the
-project in the clean run top_signoff_6 or, for the checks that the three net
-names broke there, in sign-off runs of single checks on commit `613e9fe`; the
-clean `make signoff` of commit `8180533` that must show all of it in one run
-had not ended at this commit. Against release 1.0 it takes power and drop at
+Release 1.0.1 (tag `v1.0.1`, commit `8180533`) is signed off at both levels.
+One `make signoff` from a clean checkout ended in SIGNOFF PASS for
+`voq_slice` and `voq_top`, with every project check passing and each bad
+case failing as it must, the whole buffer's power and the drop at 1.25 times
+full load with their maps among them, and `make handoff` wrote every view
+(`runs/top_signoff_7.rst`). Against release 1.0 it takes power and drop at
 sustained full load at both levels, runs the project's drop checks in the
 solver and load model of sign-off's drop check, puts the slice's register
 files under M5 straps at half the core's pitch, adds a centre-line M7 pair
