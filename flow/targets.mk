@@ -132,3 +132,20 @@ top-clock-arrivals-bad:
 	grep -h -E '^corner|clock_arrivals:' $(CLOCK_BAD)/clock_arrivals.log; \
 	if [ $$status -eq 0 ] || ! grep -q 'arrivals spread over' $(CLOCK_BAD)/clock_arrivals.log; then \
 	  echo "the clock arrival check gave exit $$status on its bad case, a failed spread was expected"; exit 1; fi
+
+# figures of the core reset's order at the slices' ports and of the reset
+# ports' untimed fall over their domains, for the open items; no bound is
+# judged here
+.PHONY: top-reset-order
+top-reset-order:
+	mkdir -p $(TARGETS_BUILD)
+	status=0; \
+	for corner in SS FF; do \
+	  log=$(TARGETS_BUILD)/reset_order_$$corner.log; \
+	  FLOW_HOME=$(FLOW_HOME) CORNER=$$corner TOP_BUILD=$(TOP_BUILD) SLICE_BUILD=$(SLICE_BUILD) \
+	    OUTPUT=$(TARGETS_BUILD)/reset_order SDC=constraints/voq_top_func.sdc \
+	    $(FLAT_STA) scripts/reset_order.tcl > $$log 2>&1 || status=1; \
+	  grep -h -E '^reset order|reset_order:|Error' $$log; \
+	  cat $(TARGETS_BUILD)/reset_order/reset_order_$$corner.rpt 2>/dev/null; \
+	done; \
+	exit $$status
