@@ -38,6 +38,7 @@ module voq_slice_registers #(
   input  logic [8:0]  register_count,
 
   // status and events
+  input  logic        ing_valid,
   input  logic        enqueue_busy,
   input  logic        enqueue_full,
   input  logic        grant_busy,
@@ -237,8 +238,11 @@ module voq_slice_registers #(
 
   assign simple_done = pending & ~is_memory;
   assign memory_done = (probe_done & pending) | received_done | increment_done;
+
+  // sts_empty leaves out a transfer of this cycle, whose ing_ready was set
+  // before the start was known, so a transfer in the deciding cycle refuses it
   assign bist_start = simple_done & request_write & (request_addr == 10'h003) & request_data[0]
-                    & ready & sts_empty & ~bist_busy;
+                    & ready & sts_empty & ~bist_busy & ~(ing_valid & ing_ready);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
