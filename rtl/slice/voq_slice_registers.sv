@@ -242,7 +242,7 @@ module voq_slice_registers #(
   // sts_empty leaves out a transfer of this cycle, whose ing_ready was set
   // before the start was known, so a transfer in the deciding cycle refuses it
   assign bist_start = simple_done & request_write & (request_addr == 10'h003) & request_data[0]
-                    & ready & sts_empty & ~bist_busy & ~(ing_valid & ing_ready);
+                    & sts_ready & sts_empty & ~bist_busy & ~(ing_valid & ing_ready);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
