@@ -73,15 +73,23 @@ module voq_slice_grant_loop (
   logic [3:0][15:0] reinsert_in;
   logic [3:0][15:0] sent_in;
   logic [15:0]      time_in;
-  logic [3:0][15:0] g3_reinsert;
+  logic [3:0][15:0] reinsert_repeat;
 
   assign again = g2_repeat;
+
+  // a repeated row takes its re-insertion finish from this grant's increment,
+  // which an increment write between the two grants may have changed
+  always_comb begin
+    for (int j = 0; j < 4; j++) begin
+      reinsert_repeat[j] = g3_finish[j] + 16'(g2_increment[j]);
+    end
+  end
 
   always_comb begin
     for (int j = 0; j < 4; j++) begin
       calendar_in[j] = again ? g3_calendar[j] : g2_calendar[j];
       finish_in[j] = again ? g3_finish[j] : g2_finish[j];
-      reinsert_in[j] = again ? g3_reinsert[j] : g2_reinsert[j];
+      reinsert_in[j] = again ? reinsert_repeat[j] : g2_reinsert[j];
       sent_in[j] = again ? g3_sent[j] : g2_sent[j];
       head_in[j] = g2_head[j];
       if (again) begin
@@ -99,8 +107,6 @@ module voq_slice_grant_loop (
   logic [5:0]  arrival_bucket;
   logic [15:0] arrival_finish;
   logic [15:0] arrival_reinsert;
-  logic [15:0] arrival_reinsert_next;
-  logic [7:0]  arrival_triple;
 
   always_comb begin
     for (int j = 0; j < 4; j++) begin
@@ -118,17 +124,14 @@ module voq_slice_grant_loop (
     end
   end
 
-  assign arrival_triple = 8'(g2_arrival_increment) + 8'({g2_arrival_increment, 1'b0});
   assign arrival_finish = time_in + 16'(g2_arrival_increment);
   assign arrival_reinsert = time_in + 16'({g2_arrival_increment, 1'b0});
-  assign arrival_reinsert_next = time_in + 16'(arrival_triple);
 
   // effective row with the new flow stamped in
   logic [3:0][63:0] calendar_now;
   logic [3:0][7:0]  head_now;
   logic [3:0][15:0] finish_now;
   logic [3:0][15:0] reinsert_now;
-  logic [3:0][15:0] reinsert_next;
   logic [3:0][7:0]  received_now;
   logic [3:0]       last_now;
 
@@ -138,7 +141,6 @@ module voq_slice_grant_loop (
       head_now[j] = arrival_new[j] ? write_slot : head_in[j];
       finish_now[j] = arrival_new[j] ? arrival_finish : finish_in[j];
       reinsert_now[j] = arrival_new[j] ? arrival_reinsert : reinsert_in[j];
-      reinsert_next[j] = arrival_new[j] ? arrival_reinsert_next : reinsert_in[j] + 16'(g2_increment[j]);
       received_now[j] = arrival_count[j] ? write_received : g2_received[j];
       last_now[j] = received_now[j] == sent_in[j][7:0] + 8'd1;
     end
@@ -263,15 +265,12 @@ module voq_slice_grant_loop (
       if (choice[j] && last) begin
         g3_calendar[j] <= '0;
         g3_finish[j] <= finish_now[j];
-        g3_reinsert[j] <= reinsert_now[j];
       end else if (choice[j]) begin
         g3_calendar[j] <= 64'd1 << reinsert_now[j][5:0];
         g3_finish[j] <= reinsert_now[j];
-        g3_reinsert[j] <= reinsert_next[j];
       end else begin
         g3_calendar[j] <= calendar_now[j];
         g3_finish[j] <= finish_now[j];
-        g3_reinsert[j] <= reinsert_now[j];
       end
     end
   end
