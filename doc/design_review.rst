@@ -398,10 +398,11 @@ gave the findings below. They changed the specification and were reviewed in the
        (94%).
      - Top global and detailed routing
    * - D5
-     - The AXI bound of 40 ``clk_ctrl`` cycles for a slice access holds only if a
+     - The AXI bound of 41 ``clk_ctrl`` cycles for a slice access holds only if a
        grant-side read ends within 69 cycles, which the interface does not state.
      - Minor
-     - The interface gives ``cfg_done`` of a grant-side read in cycle v + 5.
+     - The interface gives ``cfg_done`` of a grant-side read in cycle v + 5 when no
+       grant meets its ``cfg_valid``, which the top's withhold ensures.
      - Top ``reads``; slice ``registers``
    * - D6
      - The reset tree's table lists the top registers among the loads of ``west_rst_n``,

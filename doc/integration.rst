@@ -458,8 +458,9 @@ mode, so shifting neither clamps the chains nor toggles the regulator.
 The chains hold 43,389 flops in all, and a shift through every chain passes on the
 final netlists of top_route_11 and the slice. Before chains 8 to 15 are used, slices 4
 to 7 must be powered up and in ``ON`` in the functional mode, and ``test_mode`` raised
-after that, because the sequencer holds its state in test mode. After a core reset in
-test mode the slices stay in reset and slices 4 to 7 stay off.
+after that, because the sequencer holds its state in test mode. A core reset in test
+mode holds every slice in reset until ``test_mode`` falls (interface document, Resets of
+one domain).
 
 Each slice has a memory BIST controller that runs March C- over its 19 macros in turn.
 It is started and read through the slice registers over AXI4-Lite, in the functional

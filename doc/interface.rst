@@ -261,10 +261,13 @@ bit 2. The top's rule in `Grant rule`_ keeps both from happening.
 Request updates
 ---------------
 
-``count[d]`` is the number of cells of d reported on lane 0 less the grants to d. The
-slice reports each stored cell once, on lane 0, after all of its memory writes are
-done. Lane 1 reports each served grant. Each lane carries its destination with
-``req_any`` and ``req_deep`` for ``count[d]`` after all changes of that cycle. When both
+``count[d]`` is the number of cells of d reported on lane 0 less the grants to d, and
+it does not go below 0. A grant of d sampled in cycle g therefore needs a cell of d that
+was reported on lane 0 in cycle g + 2 or earlier and that no earlier grant has taken. A
+grant that runs ahead of the report leaves ``count[d]`` one too high. The slice reports
+each stored cell once, on lane 0, after all of its memory writes are done. Lane 1
+reports each served grant. Each lane carries its destination with ``req_any`` and
+``req_deep`` for ``count[d]`` after all changes of that cycle. When both
 lanes name one destination in a cycle, they carry the same ``req_any`` and ``req_deep``.
 
 .. list-table::
@@ -287,8 +290,8 @@ Register access
 The top sends one request at a time. ``cfg_valid`` is 1 for one cycle with
 ``cfg_write``, ``cfg_addr`` and ``cfg_wdata``, and the top sends no further request
 until ``cfg_done``. ``cfg_done`` comes at most 70 cycles after ``cfg_valid`` for every
-access. Accesses to registers that are flops complete without waiting. Three accesses
-need a memory port and can wait:
+access that meets the rule on grants below. Accesses to registers that are flops
+complete without waiting. Three accesses need a memory port and can wait:
 
 * A ``FLOW_INCREMENT`` write shares the weight memory's write port with the activation
   of an idle flow. It waits for a cycle without an activation, at most 64 cycles, and
@@ -296,11 +299,12 @@ need a memory port and can wait:
 * A ``FLOW_ENQ_STATE`` read shares the read port of the enqueue's copy of the flow state
   with the ingress. It waits for a cycle without an ingress transfer, at most 64 cycles,
   and then holds ``ing_ready`` at 0 for one cycle.
-* A ``FLOW_INCREMENT`` or ``FLOW_GRANT_STATE`` read takes the grant pipeline's read port
-  of the weight, finish and sent memories in cycle v + 1, where v is the ``cfg_valid``
-  cycle. Since ``gnt_valid`` has no ready, the top must not send a grant to the slice in
-  cycle v. A grant sent in that cycle is served, and the read data are then undefined.
-  Without such a grant these reads do not wait, and ``cfg_done`` comes in cycle v + 5.
+* A ``FLOW_INCREMENT`` or ``FLOW_GRANT_STATE`` read shares the grant pipeline's read
+  port of the weight, finish and sent memories with the grants, which go first. It
+  waits for the first cycle w, from the ``cfg_valid`` cycle v on, in which no grant is
+  sampled, and ``cfg_done`` comes in cycle w + 5. Since ``gnt_valid`` has no ready, the
+  top sends no grant to the slice in cycle v, so that w = v. With a grant in every cycle
+  the read does not complete.
 
 A read returns the state taken in one cycle. Every change caused by a transfer or grant
 sampled 8 or more cycles before ``cfg_valid`` is included, no change caused by one
@@ -349,7 +353,8 @@ listed read 0. Entries for d at or above ``DESTINATIONS`` and f at or above
    * - 0x004
      - ``BIST_STATUS``
      - RO
-     - bit 0 done, bit 1 fail, bits 12:8 index of the first failing macro (0 to 18)
+     - bit 0 done, bit 1 fail, bits 12:8 index of the first failing macro (0 to 18), 0
+       while no macro has failed
    * - 0x005
      - ``CELLS_IN``
      - RO
@@ -419,8 +424,12 @@ Status outputs
 ``sts_empty`` in cycle x counts every transfer and grant sampled in cycle x - 1 or
 earlier. It is 1 only if every such cell has been sent on egress in cycle x or earlier
 (or dropped) and no such grant is still to give egress. With no further transfer or
-grant it becomes 1 within two cycles after the last egress. ``sts_error`` is 1 while
-any bit of ``ERROR`` is set.
+grant it becomes 1 within two cycles after the last egress.
+
+An event sets its ``ERROR`` bit in the second or third cycle after the cycle in which
+its grant or transfer is sampled. A write of ones to ``ERROR`` clears those bits in its
+``cfg_done`` cycle, and a bit that an event sets at the same edge stays set.
+``sts_error`` is the OR of the ``ERROR`` bits one cycle later.
 
 Meeting requests
 ----------------
@@ -444,8 +453,8 @@ Meeting requests
      - The activation goes first. The write waits as in `Register access`_, and both
        take effect.
    * - Register read against a grant
-     - Grant-side reads must not meet a grant in the ``cfg_valid`` cycle. Otherwise the
-       window of `Register access`_ applies.
+     - The grant is served first, and a grant-side read waits for a cycle without a
+       grant (`Register access`_).
    * - Ingress write against the egress read of one bank
      - Never happens. The cell is written into another bank, or ``ing_ready`` is 0.
    * - Both request lanes on one destination
@@ -636,9 +645,13 @@ destination at most one grant. The rule keeps a grant from finding no cell: the 
 of cycle c - 4 includes every grant sent up to c - 6, so at most five grants are still
 to be reflected, and ``deep`` guarantees six cells. When several slices can take one
 destination, or one slice several destinations, the choice among them is free within
-these rules. The top rotates priority by round robin in both, so no slice or
-destination that stays eligible is passed over for good. A testbench that drives a
-slice alone may use lane updates up to cycle c - 1 with the same window, which is also
+these rules. The top bounds the wait. Each slice picks the first destination that it
+may be sent, counting on from the destination of its last grant, and among slices that
+pick one destination the priority rotates every cycle. A destination picked for any
+slice in the previous cycle also needs a second credit. While the rules above hold for
+slice i and destination d in every cycle and d holds at least two credits, slice i is
+sent a grant of d within 8 x ``DESTINATIONS`` cycles. A testbench that drives a slice
+alone may use lane updates up to cycle c - 1 with the same window, which is also
 safe.
 
 Scheduler link
@@ -662,6 +675,8 @@ carries an arrival and for a reset marker, and ``sch_tx_data`` is 0 whenever
      - 0 in every arrival word
    * - ``[8i+5:8i]``
      - Destination of that cell
+   * - ``[8i+7:8i]``, slice i without an arrival
+     - 0
    * - Reset marker
      - ``sch_tx_valid`` = 1, ``sch_tx_data[63:56]`` = 8'h7F, ``sch_tx_data[1:0]`` =
        marker number, all other bits 0
@@ -713,10 +728,11 @@ Credits
 -------
 
 The credits of d are counted in 12 bits. A credit word sampled in cycle r can be spent
-by a grant sent in cycle r + 4 or later. Credits added in the same cycle as a grant of d
-are both applied. A sum above 4,095 saturates and sets ``ERROR`` bit 0. A core reset
-clears every credit. The credit error bits (``ERROR`` bits 0 and 4) reach the register
-through two stages, so they are set two cycles after the counters see the event.
+by a grant sent in cycle r + 4 or later. Its credits are added at the end of cycle
+r + 1, in one sum with the grant of d that reaches a slice in cycle r + 2. A sum above
+4,095 saturates at 4,095 and sets ``ERROR`` bit 0. A core reset clears every credit.
+The credit error bits (``ERROR`` bits 0 and 4) reach the register through two stages,
+so they are set two cycles after the counters see the event.
 
 When ``VDD_SW`` fails (`Power sequence`_), the cells held by slices 4 to 7 are lost but
 their arrivals have been reported. For every destination the top therefore cancels as
@@ -733,17 +749,20 @@ AXI4-Lite
 The slave takes one transaction at a time. It takes a write when ``axi_awvalid`` and
 ``axi_wvalid`` are both 1 and raises ``axi_awready`` and ``axi_wready`` together. It
 takes a read with ``axi_arready``. After it has taken a transaction, it takes nothing
-until the response has been accepted. When a write and a read are offered in the same
-cycle, the write is taken first. Accesses to one register take effect in the order in
-which they are taken. ``axi_awprot`` and ``axi_arprot`` are ignored.
+until the response has been accepted. It chooses the next transaction at a ``clk_ctrl``
+edge at which it is idle. A write whose ``axi_awvalid`` and ``axi_wvalid`` are both 1 at
+that edge wins over a read, and a read chosen at an earlier edge is taken first even if
+a write is offered while ``axi_arready`` is 1. Accesses to one register take effect in
+the order in which they are taken. ``axi_awprot`` and ``axi_arprot`` are ignored.
 
-A top register read is answered 3 ``clk_ctrl`` cycles after it is taken, and every
-top register access within 4. A slice access is answered within 40 ``clk_ctrl``
-cycles, and the slowest one, whose ``cfg_done`` comes 70 cycles after its ``cfg_valid``
-at the slice, takes all 40. ``axi_bresp`` and ``axi_rresp`` are OKAY (2'b00)
-or SLVERR (2'b10). SLVERR changes nothing and returns read data 0. It is given for:
+Response times count ``clk_ctrl`` cycles from the edge of the handshake to the first
+edge at which the response is valid. A top register read is answered in 3 cycles, and
+every top register access within 4. A slice access is answered within 41 cycles, and
+the slowest one, whose ``cfg_done`` comes 70 cycles after its ``cfg_valid`` at the
+slice, takes all 41. ``axi_bresp`` and ``axi_rresp`` are OKAY (2'b00) or SLVERR
+(2'b10). SLVERR changes nothing and returns read data 0. It is given for:
 
-* a write with ``axi_wstrb`` other than 4'hF;
+* a write with ``axi_wstrb`` other than 4'hF, at every address;
 * an access to a slice that is in reset or isolated;
 * an access from slice word address 0x100 up while the slice's ``sts_ready`` is 0
   (initialization or BIST). Slice registers below 0x100 are accessed normally.
@@ -752,7 +771,9 @@ For a slice access taken in ``clk_ctrl`` cycle k, the top judges the slice's
 ``sts_ready`` as it was in the first ``clk_core`` cycle of ``clk_ctrl`` cycle k + 1. When
 ``sts_ready`` is the same throughout cycles k and k + 1, that value decides. When it
 changes within them, the access gets either SLVERR or OKAY with the slice's own answer
-(`Register access`_).
+(`Register access`_). In the same way, an access to slices 0 to 3 taken before the
+eighth ``clk_core`` edge after ``rst_core_n`` rises gets either SLVERR or OKAY with the
+slice's answer.
 
 .. list-table:: Address map (byte addresses)
    :header-rows: 1
@@ -763,7 +784,7 @@ changes within them, the access gets either SLVERR or OKAY with the slice's own 
    * - 0x0000 to 0x0FFF
      - Top registers
    * - 0x1000 to 0x7FFF
-     - Unmapped: reads 0, writes ignored, OKAY
+     - Unmapped: reads 0, writes with all four strobes ignored, OKAY
    * - 0x8000 + 0x1000 i
      - Slice i, ``cfg_addr`` = ``axi_*addr[11:2]``
 
@@ -802,11 +823,14 @@ read 0.
    * - 0x010
      - ``DRAIN_TIMEOUT``
      - RW
-     - ``clk_core`` cycles, 32 bits, reset value 4,096
+     - ``clk_core`` cycles, 32 bits, reset value 4,096. Values below 6 are not
+       supported, since the drain check starts in the sixth cycle of ``DRAIN`` and a
+       shorter time-out can refuse a power-down of drained slices.
    * - 0x014
      - ``GOOD_COUNT``
      - RW
-     - ``clk_core`` cycles, 32 bits, reset value 256
+     - ``clk_core`` cycles, 32 bits, reset value 256. 0 counts as 1. A write during
+       ``RAMP`` applies at once to the count in progress.
    * - 0x018
      - ``SLICE_STATUS``
      - RO
@@ -887,12 +911,15 @@ drops ``pwr_sw_en``, returns to ``OFF``, writes 1 to the target and sets ``ERROR
 reset, since the other outputs are still clamped.
 
 In ``RESET``, ``INIT``, ``ON``, ``DRAIN`` and the steps of ``STOP`` before
-``pwr_sw_en`` falls, a low synchronized power good isolates the slices in the third
-cycle. Their reset is asserted, ``pwr_sw_en`` falls, their request bits are cleared,
-their ungranted credits are cancelled (`Credits`_), the target becomes 1, ``ERROR``
-bit 1 is set and the state becomes ``OFF``. Cells held by slices 4 to 7 are lost, and
-grants already sent to them give no egress. Grants still on their way to them when
-their clamps close are dropped there and have spent their credits.
+``pwr_sw_en`` falls, a ``pwr_sw_good`` that is low at the pin from cycle f on is taken
+as a supply failure, and the sequencer steps in cycle f + 3. The slices are isolated,
+their reset is asserted, ``pwr_sw_en`` falls, their request bits are cleared, their
+ungranted credits are cancelled (`Credits`_), the target becomes 1, ``ERROR`` bit 1 is
+set and the state becomes ``OFF``. The last egress of slices 4 to 7 can come in cycle
+f + 4, and the clamps, the closed ingress gates and the low ``pwr_sw_en`` show at the
+pins from cycle f + 5. Cells held by slices 4 to 7 are lost, and grants already sent to
+them give no egress. Grants still on their way to them when their clamps close are
+dropped there and have spent their credits.
 
 Isolation holds every output of slices 4 to 7 at 0 at the top. Their inputs from the
 top are driven to 0 while they are isolated. In test mode the sequencer's flops hold
@@ -927,8 +954,9 @@ Resets of one domain
 No port takes a transfer while the logic behind it is in reset. Every ``ing<i>_ready``
 falls with ``rst_core_n``. From the first ``clk_core`` edge of a core reset ``sch_rx`` is
 ignored, ``sch_tx_valid`` is 0 and every egress port of every slice is 0, so a cell that
-was still to leave is lost. During control reset ``axi_awready``, ``axi_wready``,
-``axi_arready``, ``axi_bvalid`` and ``axi_rvalid`` are 0. A transaction offered in the first cycle after a reset ends is
+was still to leave is lost. ``rst_ctrl_n`` must be low at one rising edge of
+``clk_ctrl`` at least, and every AXI output is 0 from that edge until the internal
+control reset ends. A transaction offered in the first cycle after a reset ends is
 taken once the internal reset has ended, and the master holds it until then.
 
 Top errors
@@ -969,16 +997,23 @@ Meeting requests at the top
    * - Two slices want one destination in one cycle
      - One gets the grant, chosen by round robin. The other waits.
    * - Credit arrival and grant of one destination in one cycle
-     - Both applied
+     - Both applied in one sum (`Credits`_)
    * - Credit arrival in the cycle of a cancellation
      - The result is the same in either order: held plus arrived less cancelled, with
        any shortfall owed
    * - AXI write and read to one register
-     - The order in which they are taken decides. In one cycle the write is taken
-       first.
+     - The order in which they are taken decides (`AXI4-Lite`_)
    * - Grant-side register read against a grant to that slice
      - The top sends no grant to the slice in the ``cfg_valid`` cycle of the read
    * - ``PWR_CTRL`` write during a power sequence
      - The sequence finishes and the new target is then acted on
+   * - AXI write of ``PWR_CTRL`` against the sequencer's own write of the target (drain
+       refusal, supply failure, power-up time-out)
+     - The order is free. The sequencer heads for the value that the register holds
+       afterwards.
+   * - Supply failure against a reset of either domain
+     - The order is free. ``PWR_CTRL`` afterwards shows where the sequencer heads.
+   * - Write of ones to ``ERROR`` and an error event at one edge
+     - The bit stays set
    * - Matching echo and credits in one word
      - Both lanes of that word are discarded

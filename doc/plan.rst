@@ -563,16 +563,18 @@ A grant decided in cycle a + 3 would reach the slice in a + 5, so the read's
 as before, so the bridge is unchanged.
 
 A ``cfg_done`` of cycle k is in the column stage in k + 1 and in ``u_answer_stage`` in
-k + 2, where the bridge samples it, a cycle later than with the one stage. The bridge
-answers the AXI slave from k + 3. The slave raises its request one ``clk_ctrl`` cycle
-after it takes a transaction, and with that request at ``clk_core`` edge 0, ``cfg_valid``
-is at the slice in the cycle that starts at edge 4. The slice's worst ``cfg_done``, 70
+k + 2, where the bridge samples it. The bridge answers the AXI slave from k + 3. The
+slave takes a transaction at a ``clk_ctrl`` edge and raises its request at the next one.
+With the handshake at ``clk_core`` edge -2 and the request at edge 0, ``cfg_valid`` is
+at the slice in the cycle that starts at edge 4. The slice's worst ``cfg_done``, 70
 cycles later, starts at edge 74, and the bridge's answer at edge 77. The slave samples it
-at edge 78, 39 ``clk_ctrl`` cycles after the request, so the slowest access is answered
-40 ``clk_ctrl`` cycles after it was taken, at the interface's bound (39 before). A
-grant-side read takes a cycle more in the bridge, and the slice gives its ``cfg_done`` 5
-cycles after ``cfg_valid`` (interface document, Register access), so it ends well
-within the bound. The slice's bound of 70 cycles is its own and does not change.
+and raises the response at edge 78, and the master samples the response at edge 80, 82
+``clk_core`` edges after the handshake. The slowest access is therefore answered in 41
+``clk_ctrl`` cycles, counted as the interface counts the top register read's 3, and
+that is the interface's bound. A grant-side read takes a cycle more in the bridge, and
+the slice gives its ``cfg_done`` 5 cycles after ``cfg_valid`` (interface document,
+Register access), so it ends well within the bound. The slice's bound of 70 cycles is
+its own.
 
 The bridge has no time-out. It waits for its slice's ``cfg_done``, or answers with an
 error when the slice goes into reset or isolation. A ``cfg_done`` still in the stages
