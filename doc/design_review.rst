@@ -191,10 +191,11 @@ gave the findings below. They changed the specification and were reviewed in the
      - An echo of the previous marker is still on ``sch_rx`` when the core resets
        again. It ends the wait, and credits sent before the new marker are counted.
      - Serious
-     - The marker and its echo carry a 2-bit number, and only the echo with the number
-       of the last new marker ends the wait. The number is kept through a core reset.
-     - Top ``credit_reset`` (a late echo of the earlier marker) and ``ctrl_reset``
-       (number back to 0), the message model with ``FAULT`` 2
+     - The marker and its echo carry a 16-bit number, and only the echo with the number
+       of the last marker sent ends the wait. A reset of either domain alone keeps the
+       number, so a number is used again only after 65,536 core resets.
+     - Top ``credit_reset`` (a late echo of the earlier marker), the message model with
+       ``FAULT`` 2
    * - F2
      - The top resends the reset marker while it waits, after arrivals have been
        reported behind the first marker. The resent marker clears their demand, and the

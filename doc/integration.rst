@@ -387,9 +387,10 @@ At power-on, with ``VDD`` up:
    the copies of the sequencer's controls at once, so every slice is in reset and
    slices 4 to 7 are isolated. From the first ``clk_core`` edge of the reset,
    ``pwr_sw_en`` is 0 and no control output is unknown (reset check on top_route_11).
-2. ``rst_ctrl_n`` is released, then ``rst_core_n``. The testbench holds both low for 6
-   cycles and ``rst_core_n`` for 10 more. The interface sets no shortest assertion, and
-   none shorter than this has been simulated.
+2. ``rst_ctrl_n`` is released, then ``rst_core_n``. The shortest assertions are given in
+   the interface document (Resets of one domain, Scheduler link). The testbench holds
+   both low for 6 cycles and ``rst_core_n`` for 10 more, and no shorter reset has been
+   simulated.
 3. Within four cycles after the internal core reset ends, the reset marker leaves on
    ``sch_tx``. Every ingress gate stays closed until its echo (Scheduler link).
 4. Slices 0 to 3 leave reset on the eighth edge after ``rst_core_n`` rises and set
@@ -425,10 +426,13 @@ Scheduler link
 ==============
 
 The scheduler must keep each direction of the link in order. It must clear the demand
-of this block at every reset marker and answer each marker with an echo that carries the
-marker's number, sent after every credit that it sent before it saw the marker. The
-block discards credits until the echo of its last marker, and resends the marker every
-1,024 cycles until then. Credits for destinations 32 and above are ignored, and
+of this block at every reset marker, resent ones included, and answer each marker with
+an echo that carries the marker's 16-bit number, sent after every credit that it sent
+before it saw the marker. The block discards credits until the echo of its last marker,
+and resends the marker every 1,024 cycles until then. The marker number bounds the
+link's round trip against the rate of core resets, and it sets the shortest core reset
+when both domains are reset together unless the scheduler is reset with the block
+(interface document, Scheduler link). Credits for destinations 32 and above are ignored, and
 ``STATUS`` bits 15:8 of every slice give the number of destinations.
 
 Test access

@@ -678,25 +678,34 @@ carries an arrival and for a reset marker, and ``sch_tx_data`` is 0 whenever
    * - ``[8i+7:8i]``, slice i without an arrival
      - 0
    * - Reset marker
-     - ``sch_tx_valid`` = 1, ``sch_tx_data[63:56]`` = 8'h7F, ``sch_tx_data[1:0]`` =
+     - ``sch_tx_valid`` = 1, ``sch_tx_data[63:56]`` = 8'h7F, ``sch_tx_data[15:0]`` =
        marker number, all other bits 0
 
 The marker tells the scheduler that the core was reset and that every demand of this
-buffer is to be cleared. The scheduler clears the demand at every marker and echoes it
-with its number. The top sends the marker as the first word after each core reset,
-within four cycles after the internal core reset ends, and sends it again every 1,024
-cycles until the matching echo arrives. ``SCH_STATUS`` bit 0 is 1 while the top waits.
-Every ingress gate stays closed while the top waits (`Ingress gate`_), so no arrival
-is reported between two markers, a resent marker clears no demand that counts, and no
-arrival word meets a marker.
+buffer is to be cleared. The scheduler clears the demand at every marker, resent ones
+included, and echoes every marker with its number, after every credit that it sent
+before it saw that marker. The top sends the marker as the first word after each core
+reset, within four cycles after the internal core reset ends, and sends it again every
+1,024 cycles until the matching echo arrives. A resend that is already decided when the
+matching echo is sampled in cycle e can still leave in cycle e + 1 or e + 2.
+``SCH_STATUS`` bit 0 is 1 while the top waits. Every ingress gate stays closed while the
+top waits (`Ingress gate`_), so no arrival is reported between two markers, a resent
+marker clears no demand that counts, and no arrival word meets a marker.
 
-The marker number has 2 bits and is kept in the control domain. ``rst_ctrl_n`` sets it
-to 0. A new marker carries the current number, and a resent marker carries the number
-of the first. The number advances by one in the first cycle after the internal core
-reset ends, one cycle before the new marker leaves. No port shows the number between
-markers. The first marker after power-on carries 0. The number lets the top tell the
-echo of its last marker from a late echo of an earlier one, which would otherwise end
-the wait while the scheduler still sends credits for demand from before the reset.
+The marker number has 16 bits. Each core reset ends with a new marker. The first new
+marker after power-on carries 0 and each later one the next number, modulo 65,536, and
+a resent marker repeats the number of its marker. No port shows the number between
+markers. A reset of either domain alone leaves the number as it is, and it returns to
+0 only when both internal resets are asserted at one ``clk_core`` edge (at power-on, or
+when both domains are reset together). The number lets the top tell the echo of its
+last marker from a late echo of an earlier one, which would otherwise end the wait
+while the scheduler still sends credits for demand from before the reset.
+
+The rule rests on a bound. A number is used again only after 65,536 core resets, so
+the link's round trip, from the sending of a marker to the arrival of its echo, must be
+shorter than the time that 65,535 core resets take. Since the number restarts at 0
+when both domains are reset together, ``rst_core_n`` must then stay low for at least
+the link's round trip, or the scheduler must be reset with the buffer.
 
 .. list-table:: sch_rx lane j (``sch_rx_data[32j+31:32j]``, j = 0, 1)
    :header-rows: 1
@@ -713,16 +722,17 @@ the wait while the scheduler still sends credits for demand from before the rese
    * - 21:16
      - Destination (credit lane)
    * - 15:8
-     - 0
+     - 0 (credit lane), or bits 15:8 of the marker number (echo lane)
    * - 7:0
-     - Credits, 0 to 255 (credit lane), or in bits 1:0 the marker number (echo lane)
+     - Credits, 0 to 255 (credit lane), or bits 7:0 of the marker number (echo lane)
 
 A word is taken when ``sch_rx_valid`` is 1. A lane with valid = 1 and echo = 0 adds its
 count to the credits of its destination. Lanes of a destination at or above
-``DESTINATIONS`` are ignored. A lane with echo = 1 and the number of the last marker
-sent ends the wait, and any other echo is ignored. After a core reset every credit lane
-is discarded up to and including the word that carries the matching echo, and counted
-from the next word on. Words during core reset are ignored.
+``DESTINATIONS`` are ignored. A lane with echo = 1 ends the wait only if its bits 15:0
+equal the number of the last marker sent, and any other echo is ignored. After a core
+reset every credit lane is discarded up to and including the word that carries the
+matching echo, and counted from the next word on. Words that arrive during a core
+reset, echoes included, are ignored.
 
 Credits
 -------
@@ -937,19 +947,26 @@ Resets of one domain
    * - ``rst_core_n`` alone
      - Resets the grant distribution, request bits, credits and debts, the scheduler
        link, the core side of the configuration bridge, the sequencer and, through it,
-       every slice. ``pwr_sw_en`` falls. Cells held are lost. The top registers and the
-       marker number, which are in the control domain, keep their values. After the
-       release the reset marker is sent and every ingress gate stays closed until its
-       echo. Slices 0 to 3 leave reset within 20 cycles after ``rst_core_n`` rises and
+       every slice. Outside test mode ``pwr_sw_en`` falls. Cells held are lost. The top
+       registers, which are in the control domain, keep their values. After the release
+       the reset marker is sent and every ingress gate stays closed until its echo.
+       Slices 0 to 3 leave reset within 20 cycles after ``rst_core_n`` rises and
        initialize, and slices 4 to 7 are powered up if ``PWR_CTRL`` bit 0 is 0. An AXI
-       access to a slice while it is in reset gets SLVERR, and one in progress when the
-       reset starts is answered with SLVERR.
+       access to a slice taken while ``rst_core_n`` is low gets SLVERR. A slice access
+       in progress when the core reset takes effect ends OKAY with the slice's answer if
+       the AXI slave sampled that answer at or before that ``clk_core`` edge, and with
+       SLVERR otherwise.
+
+       In test mode a core reset holds every slice in reset, and it leaves the
+       sequencer and ``pwr_sw_en`` as they are, until ``test_mode`` falls.
    * - ``rst_ctrl_n`` alone
-     - Resets the AXI slave, the top registers and the marker number to their reset
-       values. Traffic, credits and the slices carry on. A slice access in progress
-       completes in the slice and its result is dropped. No AXI response is given for a transaction that
-       was in progress. When ``PWR_CTRL`` returns to 0 while slices 4 to 7 are off, they
-       are powered up.
+     - Resets the AXI slave and the top registers to their reset values. Traffic,
+       credits and the slices carry on. A slice access in progress completes in the
+       slice and its result is dropped. No AXI response is given for a transaction that
+       was in progress. The sequencer's own writes of ``PWR_CTRL`` and the ``ERROR``
+       events that meet the control reset are lost. When ``PWR_CTRL`` returns to 0 while
+       slices 4 to 7 are off, they are powered up, so after a supply failure during the
+       control reset they are powered up again.
 
 No port takes a transfer while the logic behind it is in reset. Every ``ing<i>_ready``
 falls with ``rst_core_n``. From the first ``clk_core`` edge of a core reset ``sch_rx`` is
