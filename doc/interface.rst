@@ -749,9 +749,11 @@ their arrivals have been reported. For every destination the top therefore cance
 many credits as slices 4 to 7 have had arrivals reported or about to be reported and not
 yet granted. It takes them from the credits held first. If those are too few, the rest
 is owed, credits that arrive later for d pay the debt before they are counted, and
-``ERROR`` bit 4 is set. Credit lanes discarded while the top waits for the echo of a reset
-marker pay no debt, since the scheduler sent them for demand that the marker cleared. A core reset clears the debt with the credits, since the
-scheduler clears its demand at the marker.
+``ERROR`` bit 4 is set. The debt of a destination is held up to 32,768 credits. A debt
+that would pass that bound stays at 32,768 and sets ``ERROR`` bit 0. Credit lanes
+discarded while the top waits for the echo of a reset marker pay no debt, since the
+scheduler sent them for demand that the marker cleared. A core reset clears the debt
+with the credits, since the scheduler clears its demand at the marker.
 
 AXI4-Lite
 ---------
@@ -828,8 +830,9 @@ read 0.
    * - 0x00C
      - ``ERROR``
      - W1C
-     - bit 0 credit overflow, bit 1 power good lost, bit 2 power-down refused (drain
-       time-out), bit 3 power-up time-out, bit 4 credits owed after a cancellation
+     - bit 0 credit or debt overflow, bit 1 power good lost, bit 2 power-down refused
+       (drain time-out), bit 3 power-up time-out, bit 4 credits owed after a
+       cancellation
    * - 0x010
      - ``DRAIN_TIMEOUT``
      - RW
@@ -987,8 +990,8 @@ Top errors
      - Event
      - Effect
    * - 0
-     - Credit sum above 4,095
-     - Credits saturate at 4,095
+     - Credit sum above 4,095, or debt above 32,768
+     - Credits saturate at 4,095, or the debt at 32,768
    * - 1
      - Power good low in a powered state
      - Slices 4 to 7 off, their cells lost, credits cancelled

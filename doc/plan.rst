@@ -178,8 +178,8 @@ Top
      - One access at a time from ``clk_ctrl`` onto the slices' ``cfg_*`` buses,
        through stages at the die's centre and at each column
    * - Credits
-     - One 12-bit counter per destination, cancellation debts, overflow error, the
-       ``CREDITS`` read register
+     - One counter per destination for its credits or its cancellation debt, overflow
+       error, the ``CREDITS`` read register
    * - Grant distribution
      - Grant and request stages in the channel, request lanes registered as they
        arrive, request bits per slice and destination, recent-grant windows, round
@@ -432,7 +432,7 @@ word still on the link does.
 
 Credits and cells in flight grow by one cycle's worth. A destination takes at most one grant a cycle,
 so to keep one grant a cycle for it the scheduler must have one more of its credits
-outstanding. The integration notes set no cap on outstanding credits, and the 12-bit
+outstanding. The integration notes set no cap on outstanding credits, and the credit
 counters keep their width, since a later credit never raises the count held. Each cell
 whose grant waits for its credit stays one cycle longer in its slice. In the workload,
 where each slice sends to four destinations in turn and the scheduler returns each
