@@ -216,8 +216,10 @@ gave the findings below. They changed the specification and were reviewed in the
      - Credits discarded while the top waits for the echo also pay off a cancellation
        debt, so the debt is paid by credits that were never for those cells.
      - Serious
-     - Discarded credits pay no debt.
-     - The message model with ``FAULT`` 4
+     - Discarded credits pay no debt. Since every ingress gate is closed while the top
+       waits, no debt is due then.
+     - The message model's invariant that no cancellation is due while the top
+       waits
    * - F5
      - ``VDD_SW`` fails while an arrival of a switched slice is still in the top's
        report pipeline. The word is sent after the loss, the scheduler returns a credit

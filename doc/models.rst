@@ -10,23 +10,24 @@ with rumur, compiles the verifier with ``-O2 -mcx16`` and runs it on four
 threads, with the output in ``build/model/``. It fails on any error and is not
 part of CI.
 
-The message model with both a supply loss and a repeated marker does not finish
-within five minutes (more than 10 million states in 5.5 minutes), so
-``make model`` runs it twice. ``messages`` is the file
-as it stands, with resets and a repeated marker but no supply loss.
-``messages_supply`` is made from it with one supply loss and no repeated marker.
+``make model`` runs the message model twice. ``messages`` is the file as it
+stands, with one core reset, a repeated marker and a supply loss.
+``messages_resets`` is made from it with two core resets and no supply loss, so
+that three marker numbers are in use at once. Two core resets together with the
+supply loss finished once in 220 s (7,856,842 states), too close to the limit of
+five minutes for a run on a loaded machine.
 
 .. table:: Results of ``make model``
 
    ================ ============================ ========== =========
    Model            Explored                     States     Time
    ================ ============================ ========== =========
-   messages         complete                     1,209,190  35 s
-   messages_supply  complete                     3,967,894  116 s
-   pipeline         every behaviour to cycle 12  4,908,316  139 s
+   messages         complete                     5,234,604  148 s
+   messages_resets  complete                     961,728    28 s
+   pipeline         every behaviour to cycle 12  4,833,834  115 s
    ================ ============================ ========== =========
 
-All three report no error. The times were taken on a shared machine under heavy
+All three report no error. The times were taken on a shared machine under
 load. The bounded pipeline run is split between the threads, so its count of
 states varies by about 1% from run to run.
 
@@ -45,7 +46,16 @@ two scheduler links are untimed and deliver in order. Credit and arrival words
 for different destinations commute, so a link is held as counts between its
 markers. Further rules are the scheduler taking a word, the scheduler sending
 one credit, the top taking a word, a core reset, a repeat of the marker, loss
-of the switched supply and its return.
+of the switched supply and its return. No cell is taken while the top waits for
+the echo, since every ingress gate is closed then. The model opens the gates as
+soon as the top takes the echo, two cycles earlier than the design.
+
+Markers are numbered by their distance from the current one. The model has one
+number for the first marker and one for each core reset of the run, so no number
+is used again within a run. In the design the bound on the link's round trip
+(interface document, Scheduler link) gives the same, since no number is used
+again while its echo can arrive. A core reset fails if a marker or echo with the
+number that it takes is still on a link.
 
 .. table:: Timing of the message model, at the slice ports
 
@@ -70,10 +80,11 @@ is in the stages, which the sequencer's power-up, at least 16 cycles of reset
 alone, always allows.
 
 A grant that finds no visible cell at its slice is an error, as are a grant
-without a credit and a request count below zero. Two invariants cover the
+without a credit and a request count below zero. Three invariants cover the
 credits:
 
 - the credits held for a destination never exceed the cells stored for it;
+- no cancellation is due while the top waits for the echo;
 - once the echo has been taken, held credits, credits on ``sch_rx``, the
   scheduler's demand and arrivals on ``sch_tx`` add up to the stored cells plus
   the cancellations still due, for every destination.
@@ -84,10 +95,10 @@ every cycle, the scheduler turns all demand into credits and the top grants
 greedily. Every cell must then be granted within 12 cycles.
 
 The model limits its history to what shows every race once: one core reset
-after the reset that starts it, one repeat of the marker and one loss of the
-switched supply. A reset at the start, while no cell is stored, reaches every
-state that a later reset can, so the drain check is made after the budget is
-spent as well.
+after the reset that starts it (two in ``messages_resets``), one repeat of the
+marker and one loss of the switched supply. A reset at the start, while no
+cell is stored, reaches every state that a later reset can, so the drain check
+is made after the budget is spent as well.
 
 Pipeline model
 --------------
@@ -182,14 +193,14 @@ over.
   free slots must remain in two banks, or in one bank when no grant was
   sampled in that cycle. The bank read three cycles after a transfer is not
   known when ``ing_ready`` is registered.
-- The reset marker and its echo carry a marker number. The top steps the
-  number on every core reset and keeps it in a flop that the core reset does
-  not clear. The top ends its wait only on the echo with its current number.
-- The scheduler clears its demand only on a marker whose number differs from
-  the last one it took, and echoes every marker. A repeated marker therefore
-  never clears demand reported after the first one.
-- Credits discarded while the top waits for the echo never reduce the
-  cancellations left by a loss of the switched supply.
+- The reset marker and its echo carry a marker number, which every core reset
+  steps and no reset of one domain clears. The top ends its wait only on the
+  echo with the number of its last marker.
+- The scheduler clears its demand at every marker, resent ones included, and
+  echoes every marker. Since every ingress gate is closed while the top waits,
+  a resent marker finds no demand reported after the first one.
+- Credits discarded while the top waits for the echo never reduce a
+  cancellation. With the gates closed no cancellation is due then.
 - The cancellation on a supply loss counts every cell accepted at the top's
   port for the switched slices and not granted, including cells whose arrival
   word is still in the top's report pipeline, since that word is still sent.
@@ -209,15 +220,18 @@ Findings
   be wide enough for every marker that can be outstanding.
 - A repeat of the marker before the echo returns makes the scheduler clear
   the demand reported after the first marker, so those cells never get
-  credits. The scheduler's rule above fixes it.
+  credits. Closing every ingress gate while the top waits fixes it, and it
+  also keeps the discarded credits away from every cancellation.
 - The recent-grant window of cycles g - 5 to g - 1 has no margin. With a
   window of four cycles a single cell is granted twice.
 - Deep at a count of 6 has no margin either. Five grants can be on their way
   when a grant reaches the slice, and with deep at 5 the sixth grant finds no
   cell. Two cells never reach either threshold, so deep is checked by hand with
-  six cells, one destination and neither reset nor supply loss. With deep at 6
-  that run reached 8,080,000 states without error before it was stopped after
-  4.5 minutes, so the passing case is not proven complete.
+  six cells, one destination, neither reset nor supply loss, and 40 cycles for
+  the drain, since five cells at one slice below deep leave one every six
+  cycles. With deep at 6 that run reached about 20 million states without
+  error before it was stopped after 7 minutes, so the passing case is not
+  proven complete.
 - The clear of the switched slice's request bits must come at s + 3. At s + 2
   the lane of cycle s lands after the clear and wins, so the request bit
   outlives the supply loss, and after the next power-up the slice is granted a
@@ -236,47 +250,50 @@ Counterexamples
 Each seeded fault is set by the constant ``FAULT`` (or, for the window, the
 clear and the threshold, by the constant itself) in a scratch copy of the
 model. Each run stops at the first error, and each trace becomes a testbench
-case. The traces below were found on one thread, which gives the shortest, and
-those of ``FAULT`` 1 to 4 are the same with either loop length.
+case. The traces below were found on one thread, which gives the shortest, in
+``messages`` unless the fault column gives other settings. The traces of
+``FAULT`` 1 to 3 hold no grant, so they do not depend on the loop length.
 
 .. table:: Counterexamples of the message model
 
    ================================ =========================================== ===============================
    Fault                            Trace                                       Testbench case
    ================================ =========================================== ===============================
-   credits counted at once after a  A cell for destination 0 is reported, the   ``top_reset_credits_in_flight``
-   reset (``FAULT`` 1)              scheduler sends its credit, and a core
-                                    reset removes the cell. The credit is
-                                    counted, so the top holds one credit and
-                                    no cell (7 steps).
-   marker and echo without a        A cell is reported after marker 0, and a    ``top_reset_twice_before_echo``
-   number (``FAULT`` 2, no repeat)  core reset sends marker 1. The echo of
-                                    marker 0 ends the wait while the arrival
-                                    words of the removed cells are still
-                                    ahead of marker 1 (4 steps).
-   repeated marker clears demand    A cell is reported after the marker and     ``top_marker_repeat_before_echo``
-   (``FAULT`` 3)                    the marker is repeated. The scheduler
-                                    clears the cell's demand a second time
-                                    (3 steps).
-   discarded credits use up a       A credit is in flight across a core reset.  ``top_supply_loss_before_echo``
-   cancellation (``FAULT`` 4)       Cells for destination 0 arrive at both
-                                    slices, and slice 1 loses its supply. The
-                                    stale credit is discarded and uses the
-                                    cancellation, so both new credits are
-                                    counted for one cell (8 steps).
+   credits counted at once after a  The top takes the echo. Both slices take a  ``top_reset_credits_in_flight``
+   reset (``FAULT`` 1)              cell for destination 0, the scheduler sends
+                                    one credit, and a core reset removes the
+                                    cells. The credit is counted, so the top
+                                    holds one credit and no cell (7 steps).
+   marker and echo without a        Marker 0 is resent, and the scheduler       ``top_reset_twice_before_echo``
+   number (``FAULT`` 2)             echoes both copies. The top takes the first
+                                    echo, both slices take a cell for
+                                    destination 0, and a core reset sends
+                                    marker 1. The echo of the resent marker 0
+                                    ends the wait while the arrival words of
+                                    the removed cells are still ahead of
+                                    marker 1 (7 steps).
+   ingress open while the top       Both slices take a cell for destination 0   ``top_marker_repeat_before_echo``
+   waits (``FAULT`` 3, no supply    while the top waits, and the marker is
+   loss)                            repeated. The scheduler clears the cells'
+                                    demand at the resent marker, so they never
+                                    get credits (3 steps).
+   ingress open while the top       Both slices take a cell for destination 0   ``top_supply_loss_before_echo``
+   waits (``FAULT`` 3)              while the top waits, and slice 1 loses its
+                                    supply. A cancellation is due while the
+                                    top still discards credits (2 steps).
    window of four cycles            Slice 0 takes a cell for destination 0 in   ``top_grant_window``
                                     cycle 0 and slice 1 one in cycle 5, so two
                                     credits are held. Slice 0 is granted
                                     destination 0 in cycle 6 and again in
                                     cycle 11, before lane 1 of the first grant
                                     (cycle 8) is used in cycle 12. The second
-                                    grant finds no cell (13 steps).
+                                    grant finds no cell (15 steps).
    deep at 5, six cells,            Slice 0 takes five cells for destination 0  ``top_deep_threshold``
    one destination                  in cycles 0 to 4 and slice 1 one in
                                     cycle 0. Slice 0 is granted destination 0
                                     in cycle 9, and in cycles 10 to 14 on the
                                     deep bit of its cycle 6 lane (five cells).
-                                    The sixth grant finds no cell (16 steps).
+                                    The sixth grant finds no cell (18 steps).
    clear of the request bits at     Slice 1 takes a cell for destination 1 in   ``top_supply_loss_lane_in_flight``
    s + 2 (``CLEAR_AFTER`` 2)        cycle 0, reported on lane 0 in cycle 2,
                                     and loses its supply with that lane as the
@@ -286,8 +303,14 @@ those of ``FAULT`` 1 to 4 are the same with either loop length.
                                     after the clear, and once the supply is
                                     back (cycle 6 in the model) slice 1 is
                                     granted destination 1 and finds no cell
-                                    (10 steps).
+                                    (12 steps).
    ================================ =========================================== ===============================
+
+Every trace but those of ``FAULT`` 3 starts with the top taking the echo of the
+first marker, since no cell is taken before. No seeded fault is left for
+discarded credits that pay a debt. While the top waits no cell is stored, so no
+cancellation is due, and the second trace of ``FAULT`` 3 shows what the closed
+gates prevent.
 
 In the testbench the supply loss case must move the cell's arrival over the
 cycles s - 3 to s, since the testbench sets the cycle of the power good edge and
@@ -341,8 +364,8 @@ Credits can be spent in the cycle after the top takes them rather than four
 cycles later, which allows more grants than the top makes. Grants on their way
 when the supply is lost are not modelled, since such a grant spends its credit
 and its cell is lost, which balances as the cancellation of that cell does.
-Neither run has a supply loss together with a repeated marker, and the run with
-six cells has neither.
+``messages_resets`` has no supply loss, and the run with six cells has
+neither a reset nor a supply loss.
 
 The pipeline model's full state space did not finish within six minutes
 (more than 11 million states), so ``make model`` explores every behaviour in

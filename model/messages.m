@@ -16,19 +16,23 @@ const
   -- cycles after a supply loss before the top clears the switched slice's request
   -- bits. Earlier than STAGES, a lane sent before the clamps closed lands after it.
   CLEAR_AFTER: STAGES;
-  MARKERS: 2;
   RESETS: 1;
-  LOSSES: 0;
+
+  -- one number for the first marker and one for each core reset, so that no
+  -- number is used again while its echo can arrive, as in the design
+  MARKERS: RESETS + 1;
+  LOSSES: 1;
   REPEATS: 1;
-  SEGMENTS: 4;
+
+  -- room for every marker that one link can hold
+  SEGMENTS: RESETS + REPEATS + 2;
   COUNT_MAX: 8;
   DRAIN: 12;
 
   -- 0 is the design; the others are seeded faults, set only by hand
   -- 1 credits counted at once after a reset
   -- 2 marker and echo without a marker number
-  -- 3 a repeated marker clears demand again
-  -- 4 credits discarded before the echo also use up a cancellation
+  -- 3 ingress open while the top waits for the echo
   FAULT: 0;
 
   SWITCHED: 1;
@@ -90,7 +94,6 @@ var
   sch_tx: link_t;
   sch_rx: link_t;
   demand: array[dest_t] of count_t;
-  last_marker: marker_t;
 
   draining: boolean;
   drain_cycles: 0..DRAIN;
@@ -131,6 +134,16 @@ begin
       link.number[k] := (link.number[k] + 1) % MARKERS;
     end;
   end;
+end;
+
+function outstanding(link: link_t; number: marker_t): boolean;
+begin
+  for k: 0..SEGMENTS-2 do
+    if k < link.markers then
+      if link.number[k] = number then return true; end;
+    end;
+  end;
+  return false;
 end;
 
 procedure clear_link(var link: link_t);
@@ -240,31 +253,26 @@ begin
   return NONE;
 end;
 
+-- every marker, resent ones too, clears the demand and is echoed behind the credits
 procedure scheduler_marker();
 var number: marker_t;
 begin
   number := sch_tx.number[0];
   pop_marker(sch_tx);
-
-  -- a repeated marker is echoed again but leaves demand alone
-  if FAULT = 2 | FAULT = 3 | isundefined(last_marker) | number != last_marker then
-    for d: dest_t do demand[d] := 0; end;
-  end;
-  last_marker := number;
+  for d: dest_t do demand[d] := 0; end;
   push_marker(sch_rx, number);
 end;
 
+-- credits are discarded while the top waits for the echo
 procedure top_credit(d: dest_t);
 begin
   sch_rx.words[0][d] := sch_rx.words[0][d] - 1;
-  if waiting & FAULT != 1 then
-    if FAULT = 4 & cancel[d] > 0 then
+  if !waiting | FAULT = 1 then
+    if cancel[d] > 0 then
       cancel[d] := cancel[d] - 1;
+    else
+      add(credits[d], 1);
     end;
-  elsif cancel[d] > 0 then
-    cancel[d] := cancel[d] - 1;
-  else
-    add(credits[d], 1);
   end;
 end;
 
@@ -325,7 +333,6 @@ begin
   clear_link(sch_rx);
   waiting := true;
   push_marker(sch_tx, 0);
-  undefine last_marker;
 
   draining := false;
   undefine drain_cycles;
@@ -338,7 +345,8 @@ end;
 ruleset arrive0: dest_or_none_t; arrive1: dest_or_none_t;
         grant0: dest_or_none_t; grant1: dest_or_none_t do
 rule "cycle"
-  (arrive0 = NONE | powered[0]) & (arrive1 = NONE | powered[1])
+  (arrive0 = NONE | powered[0] & (!waiting | FAULT = 3))
+  & (arrive1 = NONE | powered[1] & (!waiting | FAULT = 3))
   & (arrive0 = NONE ? 0 : 1) + (arrive1 = NONE ? 0 : 1) <= free_cells()
   & (grant0 = NONE | grant0 != grant1)
   & may_grant(0, grant0) & may_grant(1, grant1)
@@ -503,9 +511,7 @@ begin
   -- marker numbers are kept as their distance from the current one
   age_markers(sch_tx);
   age_markers(sch_rx);
-  if !isundefined(last_marker) then
-    last_marker := (last_marker + 1) % MARKERS;
-  end;
+  assert !outstanding(sch_tx, 0) & !outstanding(sch_rx, 0) "marker number used twice";
   waiting := true;
   push_marker(sch_tx, 0);
 end;
@@ -574,6 +580,9 @@ end;
 
 invariant "credits held never exceed cells stored"
   forall d: dest_t do credits[d] <= stored_all(d) end;
+
+invariant "no cancellation due while the top waits"
+  !waiting | forall d: dest_t do cancel[d] = 0 end;
 
 invariant "credits match the scheduler's demand after the echo"
   waiting | forall d: dest_t do

@@ -1,5 +1,5 @@
 MODEL_BUILD ?= build/model
-MODELS := messages messages_supply pipeline
+MODELS := messages messages_resets pipeline
 RUMUR_FLAGS := --deadlock-detection off --threads 4 --pack-state off
 
 # the pipeline's full state space takes far longer than five minutes
@@ -16,13 +16,13 @@ model: $(MODELS:%=$(MODEL_BUILD)/%)
 	  grep -E "No error found|states, " $(MODEL_BUILD)/$$name.log; \
 	done
 
-# supply loss without the repeated marker, since both together take too long
-$(MODEL_BUILD)/messages_supply.m: model/messages.m
+# two core resets without the supply loss, since both together take too long
+$(MODEL_BUILD)/messages_resets.m: model/messages.m
 	mkdir -p $(MODEL_BUILD)
-	sed -e 's/^  LOSSES: 0;/  LOSSES: 1;/' -e 's/^  REPEATS: 1;/  REPEATS: 0;/' $< > $@
-	grep -q '^  LOSSES: 1;' $@ && grep -q '^  REPEATS: 0;' $@
+	sed -e 's/^  RESETS: 1;/  RESETS: 2;/' -e 's/^  LOSSES: 1;/  LOSSES: 0;/' $< > $@
+	grep -q '^  RESETS: 2;' $@ && grep -q '^  LOSSES: 0;' $@
 
-$(MODEL_BUILD)/messages_supply.c: $(MODEL_BUILD)/messages_supply.m
+$(MODEL_BUILD)/messages_resets.c: $(MODEL_BUILD)/messages_resets.m
 	rumur $(RUMUR_FLAGS) --output $@ $<
 
 $(MODEL_BUILD)/%.c: model/%.m
