@@ -191,10 +191,11 @@ gave the findings below. They changed the specification and were reviewed in the
      - An echo of the previous marker is still on ``sch_rx`` when the core resets
        again. It ends the wait, and credits sent before the new marker are counted.
      - Serious
-     - The marker and its echo carry a 2-bit number, and only the echo with the number
-       of the last new marker ends the wait. The number is kept through a core reset.
-     - Top ``credit_reset`` (a late echo of the earlier marker) and ``ctrl_reset``
-       (number back to 0), the message model with ``FAULT`` 2
+     - The marker and its echo carry a 16-bit number, and only the echo with the number
+       of the last marker sent ends the wait. A reset of either domain alone keeps the
+       number, so a number is used again only after 65,536 core resets.
+     - Top ``credit_reset`` (a late echo of the earlier marker), the message model with
+       ``FAULT`` 2
    * - F2
      - The top resends the reset marker while it waits, after arrivals have been
        reported behind the first marker. The resent marker clears their demand, and the
@@ -215,8 +216,10 @@ gave the findings below. They changed the specification and were reviewed in the
      - Credits discarded while the top waits for the echo also pay off a cancellation
        debt, so the debt is paid by credits that were never for those cells.
      - Serious
-     - Discarded credits pay no debt.
-     - The message model with ``FAULT`` 4
+     - Discarded credits pay no debt. Since every ingress gate is closed while the top
+       waits, no debt is due then.
+     - The message model's invariant that no cancellation is due while the top
+       waits
    * - F5
      - ``VDD_SW`` fails while an arrival of a switched slice is still in the top's
        report pipeline. The word is sent after the loss, the scheduler returns a credit
@@ -398,10 +401,11 @@ gave the findings below. They changed the specification and were reviewed in the
        (94%).
      - Top global and detailed routing
    * - D5
-     - The AXI bound of 40 ``clk_ctrl`` cycles for a slice access holds only if a
+     - The AXI bound of 41 ``clk_ctrl`` cycles for a slice access holds only if a
        grant-side read ends within 69 cycles, which the interface does not state.
      - Minor
-     - The interface gives ``cfg_done`` of a grant-side read in cycle v + 5.
+     - The interface gives ``cfg_done`` of a grant-side read in cycle v + 5 when no
+       grant meets its ``cfg_valid``, which the top's withhold ensures.
      - Top ``reads``; slice ``registers``
    * - D6
      - The reset tree's table lists the top registers among the loads of ``west_rst_n``,
