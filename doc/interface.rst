@@ -255,8 +255,9 @@ Grants
 
 A grant sampled in cycle g for a destination with no visible cell, or for a destination
 at or above ``DESTINATIONS``, is dropped. It sets ``ERROR`` bit 0 and gives neither
-egress nor a request update. A grant before ``sts_ready`` is dropped and sets ``ERROR``
-bit 2. The top's rule in `Grant rule`_ keeps both from happening.
+egress nor a request update. A grant while ``sts_ready`` is 0 is dropped and sets ``ERROR``
+bit 2 alone, except in the last cycle before ``sts_ready`` rises, when the slice is
+already ready inside and takes it as a grant of a destination with no visible cell. The top's rule in `Grant rule`_ keeps both from happening.
 
 Request updates
 ---------------
@@ -315,7 +316,8 @@ before ``cfg_valid``. For grants in between, the order is free.
 
 Before ``sts_ready``, accesses complete normally for the registers at word addresses
 below 0x100. Accesses from 0x100 up, which are held in memories, complete with read
-data 0 and writes ignored.
+data 0 and writes ignored, except that one with ``cfg_valid`` in the last cycle before
+``sts_ready`` rises is served normally.
 
 Slice registers
 ---------------
@@ -392,9 +394,12 @@ are not cleared.
 BIST
 ----
 
-A write of 1 to ``BIST_CTRL`` bit 0 starts a run when ``sts_ready`` and ``sts_empty``
-are both 1, and is ignored otherwise. The run clears ``sts_ready`` and holds
-``ing_ready`` at 0. It tests the 19 macros in turn with a March C- test over two data
+A write of 1 to ``BIST_CTRL`` bit 0 with ``cfg_valid`` in cycle v is decided in cycle
+v + 1. It starts a run if ``sts_ready`` and ``sts_empty`` are both 1 in cycle v + 1 and
+no cell is taken in that cycle, and is ignored otherwise. The write ends with
+``cfg_done`` in cycle v + 2 in both cases, so software reads ``BIST_CTRL`` to see whether
+the run started. From cycle v + 2 the run clears ``sts_ready``, holds ``ing_ready`` at 0
+and reads 1 in ``BIST_CTRL``. It tests the 19 macros in turn with a March C- test over two data
 backgrounds (solid and checkerboard) and finishes within 65,536 cycles. It then sets
 ``BIST_STATUS`` bit 0 and, on a failure, ``ERROR`` bit 3. ``BIST_STATUS`` bit 1 and the
 index of the first failing macro are set as soon as the failure is found, so they can
@@ -459,8 +464,9 @@ Meeting requests
      - Never happens. The cell is written into another bank, or ``ing_ready`` is 0.
    * - Both request lanes on one destination
      - Same ``req_any`` and ``req_deep`` on both lanes
-   * - BIST start while cells are held or during initialization
-     - Ignored
+   * - BIST start while cells are held, during initialization, or decided in a cycle
+       that takes a cell
+     - Ignored. A cell taken in the deciding cycle is held and leaves as usual.
 
 voq_top
 =======
