@@ -194,7 +194,9 @@ slice takes one cell per cycle sustained. ``ing_ready`` is 0 only in these cases
   written to is chosen three cycles after its transfer, once the grant pipeline's read
   bank of that cycle is known;
 * for one cycle when a weight write or a ``FLOW_ENQ_STATE`` read has found no free
-  cycle, at most 64 cycles after its request (see `Register access`_).
+  cycle, at most 64 cycles after its request (see `Register access`_);
+* in the cycle after ``cfg_valid`` of a write of 1 to ``BIST_CTRL``, which decides the
+  start (`BIST`_).
 
 The slice holds up to 256 cells. A cell is held from its ingress transfer until its
 egress cycle. ``ing_ready`` is 1 after initialization whenever at most 184 cells are
@@ -395,8 +397,9 @@ BIST
 ----
 
 A write of 1 to ``BIST_CTRL`` bit 0 with ``cfg_valid`` in cycle v is decided in cycle
-v + 1. It starts a run if ``sts_ready`` and ``sts_empty`` are both 1 in cycle v + 1 and
-no cell is taken in that cycle, and is ignored otherwise. The write ends with
+v + 1, in which ``ing_ready`` is 0, so no cell is taken while the start is decided. It
+starts a run if ``sts_ready`` and ``sts_empty`` are both 1 in cycle v + 1, and is
+ignored otherwise. The write ends with
 ``cfg_done`` in cycle v + 2 in both cases, so software reads ``BIST_CTRL`` to see whether
 the run started. From cycle v + 2 the run clears ``sts_ready``, holds ``ing_ready`` at 0
 and reads 1 in ``BIST_CTRL``. It tests the 19 macros in turn with a March C- test over two data
@@ -464,9 +467,9 @@ Meeting requests
      - Never happens. The cell is written into another bank, or ``ing_ready`` is 0.
    * - Both request lanes on one destination
      - Same ``req_any`` and ``req_deep`` on both lanes
-   * - BIST start while cells are held, during initialization, or decided in a cycle
-       that takes a cell
-     - Ignored. A cell taken in the deciding cycle is held and leaves as usual.
+   * - BIST start while cells are held or during initialization
+     - Ignored. A cell taken in the cycle of ``cfg_valid`` is held at the decision, so
+       the start is ignored and the cell leaves as usual.
 
 voq_top
 =======

@@ -257,7 +257,6 @@ module voq_slice #(
     .register_dest     (register_dest),
     .register_time     (register_time),
     .register_count    (register_count),
-    .ing_valid         (ing_valid),
     .enqueue_busy      (enqueue_busy),
     .enqueue_full      (enqueue_full),
     .grant_busy        (gnt_valid | read_busy | g2_valid | write_busy),

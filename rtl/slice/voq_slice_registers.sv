@@ -38,7 +38,6 @@ module voq_slice_registers #(
   input  logic [8:0]  register_count,
 
   // status and events
-  input  logic        ing_valid,
   input  logic        enqueue_busy,
   input  logic        enqueue_full,
   input  logic        grant_busy,
@@ -104,6 +103,7 @@ module voq_slice_registers #(
   logic        request_held;
   logic        pending;
   logic        simple_done;
+  logic        bist_request;
   logic        memory_done;
   logic        request_write;
   logic [9:0]  request_addr;
@@ -239,10 +239,13 @@ module voq_slice_registers #(
   assign simple_done = pending & ~is_memory;
   assign memory_done = (probe_done & pending) | received_done | increment_done;
 
-  // sts_empty leaves out a transfer of this cycle, whose ing_ready was set
-  // before the start was known, so a transfer in the deciding cycle refuses it
+  // sts_empty counts transfers up to the cycle before the start is decided,
+  // so ing_ready is held low in the deciding cycle itself; the write is seen
+  // at the port, since ing_valid is too late for the start's fanout
+  assign bist_request = cfg_valid & cfg_write & (cfg_addr == 10'h003) & cfg_wdata[0];
+
   assign bist_start = simple_done & request_write & (request_addr == 10'h003) & request_data[0]
-                    & sts_ready & sts_empty & ~bist_busy & ~(ing_valid & ing_ready);
+                    & sts_ready & sts_empty & ~bist_busy;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -320,7 +323,7 @@ module voq_slice_registers #(
       sts_empty <= 1'b0;
       sts_error <= 1'b0;
     end else begin
-      ing_ready <= ready & ~bist_start & space & ~bubble;
+      ing_ready <= ready & ~bist_start & space & ~bubble & ~bist_request;
       sts_ready <= ready & ~bist_start;
       sts_empty <= all_free & ~arrival & ~enqueue_busy & ~grant_busy;
       sts_error <= |error;
