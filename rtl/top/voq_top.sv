@@ -206,7 +206,7 @@ module voq_top #(
 
   logic [7:0]          arrival_valid;
   logic [7:0][5:0]     arrival_dest;
-  logic [1:0]          marker_number;
+  logic [15:0]         marker_number;
   logic                waiting;
   logic                waiting_seen;
   logic [1:0]          credit_valid;
@@ -269,8 +269,8 @@ module voq_top #(
     .east_rst_n   (east_rst_n)
   );
 
-  // The marker number is reset with the control domain, and its reset
-  // passes two plain stages to the east end.
+  // The control reset passes two plain stages to the east end, where the
+  // marker number returns to 0 only while the core reset is asserted too.
   voq_top_stage #(.WIDTH(1), .STAGES(2)) u_marker_reset_stage (
     .clk   (clk_core),
     .rst_n (1'b1),

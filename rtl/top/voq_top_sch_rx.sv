@@ -5,7 +5,7 @@ module voq_top_sch_rx #(
   input  logic            rst_n,
   input  logic            sch_rx_valid,
   input  logic [63:0]     sch_rx_data,
-  input  logic [1:0]      marker_number,
+  input  logic [15:0]     marker_number,
   output logic [1:0]      credit_valid,
   output logic [1:0][5:0] credit_dest,
   output logic [1:0][8:0] credit_amount,
@@ -27,7 +27,7 @@ module voq_top_sch_rx #(
       lane_credit[j] = sch_rx_valid & sch_rx_data[32*j+31] & ~sch_rx_data[32*j+30]
                      & (32'(lane_dest[j]) < DESTINATIONS);
       lane_echo[j] = sch_rx_valid & sch_rx_data[32*j+31] & sch_rx_data[32*j+30]
-                   & (sch_rx_data[32*j+1 -: 2] == marker_number);
+                   & (sch_rx_data[32*j+15 -: 16] == marker_number);
     end
   end
 

@@ -5,7 +5,7 @@ module voq_top_sch_tx (
   input  logic [7:0]      arrival_valid,
   input  logic [7:0][5:0] arrival_dest,
   input  logic            waiting,
-  output logic [1:0]      marker_number,
+  output logic [15:0]     marker_number,
   output logic            sch_tx_valid,
   output logic [63:0]     sch_tx_data
 );
@@ -14,7 +14,7 @@ module voq_top_sch_tx (
   logic            marker_due;
   logic [9:0]      marker_age;
   logic            send_marker;
-  logic [1:0]      next_number;
+  logic [15:0]     next_number;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -24,14 +24,16 @@ module voq_top_sch_tx (
     end
   end
 
-  // Marker number. The next number is reset with the control domain and
-  // survives a core reset. The first cycle after a core reset hands it to
-  // this reset's marker, which every resend repeats, and advances it.
+  // Marker number. It survives a reset of either domain alone and returns
+  // to 0 only at an edge at which both resets are asserted, so between two
+  // such resets no number comes back within 65,536 core resets. The first
+  // cycle after a core reset hands it to this reset's marker, which every
+  // resend repeats, and advances it.
   always_ff @(posedge clk) begin
-    if (!ctrl_rst_n) begin
+    if (!rst_n && !ctrl_rst_n) begin
       next_number <= '0;
     end else if (rst_n && !started) begin
-      next_number <= next_number + 2'd1;
+      next_number <= next_number + 16'd1;
     end
   end
 
@@ -72,7 +74,7 @@ module voq_top_sch_tx (
         sch_tx_data[8*i+7 -: 8] <= {arrival_valid[i], 1'b0, arrival_dest[i]};
       end
       if (send_marker) begin
-        sch_tx_data <= {8'h7F, 54'd0, marker_number};
+        sch_tx_data <= {8'h7F, 40'd0, marker_number};
       end
     end
   end
