@@ -57,6 +57,7 @@ module voq_top_axi (
   logic        finish;
   logic        finish_error;
   logic [31:0] finish_data;
+  logic        deliver;
 
   assign slice_window = address[15];
   assign top_window = address[15:12] == 4'h0;
@@ -97,7 +98,9 @@ module voq_top_axi (
     end
   end
 
-  // a write is taken only with its data, and before a read offered with it
+  // A write is taken only with its data, and before a read offered with it.
+  // Nothing is taken while the bridge still runs a slice access that a
+  // control reset cut off, so the bridge is free at every handshake.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= IDLE;
@@ -109,19 +112,14 @@ module voq_top_axi (
       axi_rvalid <= 1'b0;
       axi_rdata <= '0;
       axi_rresp <= OKAY;
-      write <= 1'b0;
-      address <= '0;
-      data <= '0;
-      full_strobe <= 1'b0;
-      request <= 1'b0;
     end else begin
       case (state)
         IDLE: begin
-          if (axi_awvalid && axi_wvalid) begin
+          if (!core_busy && axi_awvalid && axi_wvalid) begin
             axi_awready <= 1'b1;
             axi_wready <= 1'b1;
             state <= TAKE_WRITE;
-          end else if (axi_arvalid) begin
+          end else if (!core_busy && axi_arvalid) begin
             axi_arready <= 1'b1;
             state <= TAKE_READ;
           end
@@ -130,10 +128,6 @@ module voq_top_axi (
         TAKE_WRITE: begin
           axi_awready <= 1'b0;
           axi_wready <= 1'b0;
-          write <= 1'b1;
-          address <= axi_awaddr;
-          data <= axi_wdata;
-          full_strobe <= axi_wstrb == 4'hF;
           state <= DECODE;
         end
 
@@ -141,10 +135,6 @@ module voq_top_axi (
         // which is registered at the east end
         TAKE_READ: begin
           axi_arready <= 1'b0;
-          write <= 1'b0;
-          address <= axi_araddr;
-          data <= '0;
-          full_strobe <= 1'b1;
           state <= (axi_araddr[15:12] == 4'h0) ? LOOKUP : DECODE;
         end
 
@@ -153,8 +143,7 @@ module voq_top_axi (
         end
 
         DECODE: begin
-          if (!finish && !core_busy && !core_done) begin
-            request <= 1'b1;
+          if (!finish) begin
             state <= CORE;
           end
         end
@@ -173,7 +162,6 @@ module voq_top_axi (
       endcase
 
       if (finish) begin
-        request <= 1'b0;
         axi_bvalid <= write;
         axi_bresp <= finish_error ? SLVERR : OKAY;
         axi_rvalid <= ~write;
@@ -181,6 +169,39 @@ module voq_top_axi (
         axi_rresp <= finish_error ? SLVERR : OKAY;
         state <= RESPOND;
       end
+    end
+  end
+
+  // The fields of the transaction hold at the edge after the handshake, and
+  // the request to the bridge rises there, even if the control reset is
+  // asserted at that edge. The bridge takes the request at the next clk_core
+  // edge, so a slice access that was taken always reaches the slice whole.
+  always_ff @(posedge clk) begin
+    if (!rst_n && state != DECODE) begin
+      write <= 1'b0;
+      address <= '0;
+      data <= '0;
+      full_strobe <= 1'b0;
+    end else if (state == TAKE_WRITE) begin
+      write <= 1'b1;
+      address <= axi_awaddr;
+      data <= axi_wdata;
+      full_strobe <= axi_wstrb == 4'hF;
+    end else if (state == TAKE_READ) begin
+      write <= 1'b0;
+      address <= axi_araddr;
+      data <= '0;
+      full_strobe <= 1'b1;
+    end
+  end
+
+  assign deliver = (state == DECODE) & ~finish;
+
+  always_ff @(posedge clk) begin
+    if (deliver) begin
+      request <= 1'b1;
+    end else if (!rst_n || state != CORE || finish) begin
+      request <= 1'b0;
     end
   end
 
