@@ -26,7 +26,7 @@ module voq_top_credits #(
   localparam int GROUPS = (DESTINATIONS + 7) / 8;
 
   // held credits, negative while a cancellation is still owed
-  logic [DESTINATIONS-1:0][12:0] credits;
+  logic [DESTINATIONS-1:0][15:0] credits;
   logic [DESTINATIONS-1:0][10:0] owed;
   logic [DESTINATIONS-1:0]       cancel_pending;
   logic                          cancel_copy;
@@ -38,8 +38,9 @@ module voq_top_credits #(
   logic [DESTINATIONS-1:0]       credit_write;
   logic [DESTINATIONS-1:0]       owed_write;
   logic [DESTINATIONS-1:0]       too_high;
+  logic [DESTINATIONS-1:0]       too_low;
   logic [DESTINATIONS-1:0]       negative;
-  logic [DESTINATIONS-1:0][12:0] credits_next;
+  logic [DESTINATIONS-1:0][15:0] credits_next;
   logic [DESTINATIONS-1:0][10:0] owed_next;
   logic [8*GROUPS-1:0]           overflow_bits;
   logic [8*GROUPS-1:0]           shortfall_bits;
@@ -56,12 +57,16 @@ module voq_top_credits #(
   assign lane_less_one[0] = 13'(credit_amount[0]) - 13'd1;
   assign lane_less_one[1] = 13'(credit_amount[1]) - 13'd1;
 
-  // credits: the operand is one less than the amount added, so the grant of the
-  // destination enters as an inverted carry
+  // Credits: the operand is one less than the amount added, so the grant of
+  // the destination enters as an inverted carry. Credits stay below 4,096 and
+  // the operand within 13 bits, so the sum takes a 13-bit adder, and the
+  // three upper bits of a debt move by at most one, chosen by the operand's
+  // sign and the adder's carry.
   always_comb begin
     for (int d = 0; d < DESTINATIONS; d++) begin
       logic [12:0] operand;
       logic [13:0] sum;
+      logic [2:0]  upper;
 
       hit0[d] = credit_valid[0] & (credit_dest[0] == 6'(d));
       hit1[d] = credit_valid[1] & (credit_dest[1] == 6'(d));
@@ -77,15 +82,24 @@ module voq_top_credits #(
       end else begin
         operand = '1;
       end
-      sum = {credits[d][12], credits[d]} + {operand[12], operand} + {13'd0, ~granted[d]};
+      sum = {1'b0, credits[d][12:0]} + {1'b0, operand} + {13'd0, ~granted[d]};
 
-      // a sign change between bits 13 and 12 is a sum outside 13 bits
-      too_high[d] = ~sum[13] & sum[12];
-      negative[d] = sum[13];
-      if (sum[13] != sum[12]) begin
-        credits_next[d] = {sum[13], {12{sum[12]}}};
+      case ({operand[12], sum[13]})
+        2'b01: upper = credits[d][15:13] + 3'd1;
+        2'b10: upper = credits[d][15:13] - 3'd1;
+        default: upper = credits[d][15:13];
+      endcase
+
+      // credits above 4,095, or a debt above 32,768
+      too_high[d] = ~operand[12] & ~credits[d][15] & sum[12];
+      too_low[d] = operand[12] & ~sum[13] & (credits[d][15:13] == 3'b100);
+      negative[d] = too_low[d] | upper[2];
+      if (too_high[d]) begin
+        credits_next[d] = 16'd4095;
+      end else if (too_low[d]) begin
+        credits_next[d] = 16'h8000;
       end else begin
-        credits_next[d] = sum[12:0];
+        credits_next[d] = {upper, sum[12:0]};
       end
     end
   end
@@ -135,7 +149,7 @@ module voq_top_credits #(
   for (genvar d = 0; d < DESTINATIONS; d++) begin : g_destination
     logic        credit_clock;
     logic        owed_clock;
-    logic [12:0] credit_value;
+    logic [15:0] credit_value;
     logic [10:0] owed_value;
     logic        one_value;
     logic        two_value;
@@ -162,8 +176,8 @@ module voq_top_credits #(
         two_value <= 1'b0;
       end else begin
         credit_value <= credits_next[d];
-        one_value <= ~credits_next[d][12] & (|credits_next[d][11:0]);
-        two_value <= ~credits_next[d][12] & (|credits_next[d][11:1]);
+        one_value <= ~credits_next[d][15] & (|credits_next[d][11:0]);
+        two_value <= ~credits_next[d][15] & (|credits_next[d][11:1]);
       end
     end
 
@@ -199,7 +213,7 @@ module voq_top_credits #(
   end
 
   // error flags are ORed over two cycles, since they follow the adders
-  assign overflow_bits = (8 * GROUPS)'(too_high & (hit0 | hit1));
+  assign overflow_bits = (8 * GROUPS)'(too_high | too_low);
   assign shortfall_bits = (8 * GROUPS)'(negative & cancel_now);
 
   always_ff @(posedge clk) begin
@@ -225,7 +239,7 @@ module voq_top_credits #(
   // inverted. It only differs in the first two cycles after both domains leave
   // reset, while this end's reset still holds read_edge at 0. The paths to and
   // from the slave keep a whole clk_ctrl cycle as multicycle paths.
-  logic [12:0] selected;
+  logic [15:0] selected;
   logic        read_edge;
   logic        read_load;
 
@@ -249,7 +263,7 @@ module voq_top_credits #(
 
   always_ff @(posedge clk) begin
     if (read_load) begin
-      read_value <= selected[12] ? 12'd0 : selected[11:0];
+      read_value <= selected[15] ? 12'd0 : selected[11:0];
     end
   end
 
