@@ -68,11 +68,12 @@ input_ns = [0.0, 0.5]
 output_ns = [0.0, 0.5]
 
 # Registers are word addressed and the slave ignores the protection type; the
-# credit lanes' bits 29:22 and 15:8 are 0 by the interface (sch_rx lane)
+# lanes' bits 29:22 are 0 by the interface (sch_rx lane); bits 15:8 carry the
+# echo's marker number
 [[allow]]
 what = "unread_input"
-names = ["axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]", "axi_arprot", "axi_awprot", "sch_rx_data[8]", "sch_rx_data[9]", "sch_rx_data[10]", "sch_rx_data[11]", "sch_rx_data[12]", "sch_rx_data[13]", "sch_rx_data[14]", "sch_rx_data[15]", "sch_rx_data[22]", "sch_rx_data[23]", "sch_rx_data[24]", "sch_rx_data[25]", "sch_rx_data[26]", "sch_rx_data[27]", "sch_rx_data[28]", "sch_rx_data[29]", "sch_rx_data[40]", "sch_rx_data[41]", "sch_rx_data[42]", "sch_rx_data[43]", "sch_rx_data[44]", "sch_rx_data[45]", "sch_rx_data[46]", "sch_rx_data[47]", "sch_rx_data[54]", "sch_rx_data[55]", "sch_rx_data[56]", "sch_rx_data[57]", "sch_rx_data[58]", "sch_rx_data[59]", "sch_rx_data[60]", "sch_rx_data[61]"]
-reason = "AXI4-Lite word addresses and an ignored protection type; reserved bits of the sch_rx credit lanes (interface, Scheduler link)"
+names = ["axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]", "axi_arprot", "axi_awprot", "sch_rx_data[22]", "sch_rx_data[23]", "sch_rx_data[24]", "sch_rx_data[25]", "sch_rx_data[26]", "sch_rx_data[27]", "sch_rx_data[28]", "sch_rx_data[29]", "sch_rx_data[54]", "sch_rx_data[55]", "sch_rx_data[56]", "sch_rx_data[57]", "sch_rx_data[58]", "sch_rx_data[59]", "sch_rx_data[60]", "sch_rx_data[61]"]
+reason = "AXI4-Lite word addresses and an ignored protection type; reserved bits 29:22 of the sch_rx lanes (interface, Scheduler link)"
 
 # Both resets are asserted at once and released through two synchronizer
 # stages (interface, Resets). In the functional modes the port reaches the
