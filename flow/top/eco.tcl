@@ -502,8 +502,12 @@ puts "eco: [dict size $swapped] cells at low threshold"
 # Sign-off read hold on the credit legs about 8 ps worse than this session,
 # so a swap that leaves hold at FF under 10 ps is undone, and hold buffers
 # keep their threshold. The specification allows up to 28% of the cells at
-# super-low threshold.
+# super-low threshold. Long routed wires read slower at sign-off than here:
+# on top_route_12 the reset tree's trunk to its east branch (35 buffers over
+# 1.3 mm) had +28.0 ps here and -8.8 ps at sign-off, so the reach of this
+# step is 40 ps.
 set super_hold_margin 10
+set super_reserve 40
 set flat_offset 16
 foreach vt $vt_list {
   set library asap7sc7p5t_28_[string map {VT ""} $vt]_1x_220121a
@@ -526,9 +530,9 @@ set super_refused {}
 for {set round 1} {$round <= 3} {incr round} {
   set ends {}
   foreach end [find_timing_paths -path_delay max -corner SS -group_path_count 1000 -endpoint_path_count 1 \
-      -slack_max [expr {$setup_reserve + $flat_offset}]] {
+      -slack_max [expr {$super_reserve + $flat_offset}]] {
     set from_port [[lindex [[$end path] pins] 0] is_top_level_port]
-    if {[$end slack] * 1e12 < $setup_reserve + ($from_port ? $flat_offset : 0)} {
+    if {[$end slack] * 1e12 < $super_reserve + ($from_port ? $flat_offset : 0)} {
       lappend ends $end
     }
   }
