@@ -92,10 +92,31 @@ from = ["rst_core_n"]
 to = ["u_clocking.u_core_reset_sync.meta", "u_clocking.u_core_reset_sync.release_n"]
 reason = "the core domain's reset synchronizer"
 
+# The core reset port clears the core's reset tree, the ingress gates, the
+# sequencer's centre stage and the slices' reset and isolation copies at
+# once; set_max_delay bounds the clear, and each lets go on a clock edge at
+# least two edges after the synchronizer's input rises. Their order against
+# the slices' own reset is an open item (pending, core_reset_order).
 [[crossing]]
 scheme = "other"
-from = ["rst_core_n", "rst_ctrl_n"]
-reason = "asynchronous assertion only: a falling port clears the synchronizer at once, and every flop behind it leaves reset on the synchronizer's released edge, at least two edges after the port rises, or on the reset tree's edge after that"
+from = ["rst_core_n"]
+to = ["u_reset_tree.*", "u_ingress*.gate", "u_control_stage.*", "u_reset_copy.*", "u_isolation*.u_inner_copy.*", "u_isolation*.u_outer_copy.*"]
+reason = "asynchronous clear of the core's reset tree, ingress gates, centre stage and slice copies, bounded by set_max_delay; the release is timed from the synchronizer"
+
+# A port's fall also passes the synchronizer's bypass AND straight to the
+# synchronous reset terms of its own domain, asserted without a clock and
+# without a bound. That is an open item (pending, reset_assertion).
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n"]
+to = ["u_clocking.phase", "u_clocking.u_ctrl_clock_gate.u_icg.ENA", "u_phase_stage.*"]
+reason = "untimed assertion of the core reset through the synchronizer's bypass, an open item (pending, reset_assertion)"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_ctrl_n"]
+to = ["u_axi.*", "u_registers.*", "u_marker_reset_stage.*", "u_phase_stage.*", "u_clocking.*"]
+reason = "untimed assertion of the control reset through the synchronizer's bypass, an open item (pending, reset_assertion)"
 
 [[crossing]]
 scheme = "synchroniser"
