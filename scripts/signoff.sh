@@ -52,7 +52,7 @@ if ! grep -q '^top-layout$' "$failed" 2>/dev/null; then
   stamp top checks
   for check in top-scan-shift top-scan-shift-bad top-xcheck top-xcheck-bad top-clamp top-clamp-bad \
     top-slvt top-ir-sw-off top-ir-sw-off-bad top-flat-timing top-flat-timing-bad \
-    top-clock-arrivals top-clock-arrivals-bad top-bist top-bist-bad top-upf-check top-upf-check-bad top-isolation-check top-isolation-check-bad; do
+    top-clock-arrivals top-clock-arrivals-bad top-reset-order top-bist top-bist-bad top-upf-check top-upf-check-bad top-isolation-check top-isolation-check-bad; do
     $MAKE $check CLOCK_STAGE=final || echo $check >> "$failed"
   done
 
