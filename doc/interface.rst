@@ -706,7 +706,10 @@ marker after power-on carries 0 and each later one the next number, modulo 65,53
 a resent marker repeats the number of its marker. No port shows the number between
 markers. A reset of either domain alone leaves the number as it is, and it returns to
 0 only when both internal resets are asserted at one ``clk_core`` edge (at power-on, or
-when both domains are reset together). The number lets the top tell the echo of its
+when both domains are reset together). That happens whenever both ports are low at one
+rising edge of ``clk_core``, and can happen when one port falls within eight
+``clk_core`` cycles after the other rises, since both internal resets outlast their
+ports; such resets count as a reset of both domains. The number lets the top tell the echo of its
 last marker from a late echo of an earlier one, which would otherwise end the wait
 while the scheduler still sends credits for demand from before the reset.
 
@@ -974,8 +977,12 @@ Resets of one domain
    * - ``rst_ctrl_n`` alone
      - Resets the AXI slave and the top registers to their reset values. Traffic,
        credits and the slices carry on. A slice access in progress completes in the
-       slice and its result is dropped. No AXI response is given for a transaction that
-       was in progress. The sequencer's own writes of ``PWR_CTRL`` and the ``ERROR``
+       slice and its result is dropped, whichever cycle after the handshake the reset
+       comes in. No AXI response is given for a transaction that was in progress. A
+       transaction offered at an edge at which the internal control reset is asserted is
+       not taken, even where ``axi_awready`` or ``axi_arready`` was 1 at that edge. After
+       a control reset has cut a slice access, the slave takes nothing until that access
+       has completed in the slice. The sequencer's own writes of ``PWR_CTRL`` and the ``ERROR``
        events that meet the control reset are lost. When ``PWR_CTRL`` returns to 0 while
        slices 4 to 7 are off, they are powered up, so after a supply failure during the
        control reset they are powered up again.
@@ -1028,8 +1035,9 @@ Meeting requests at the top
    * - Credit arrival and grant of one destination in one cycle
      - Both applied in one sum (`Credits`_)
    * - Credit arrival in the cycle of a cancellation
-     - The result is the same in either order: held plus arrived less cancelled, with
-       any shortfall owed
+     - The arrival is applied first, since a cancellation waits for a cycle without one.
+       Below the bounds of `Credits`_ the result is the same as in the other order: held
+       plus arrived less cancelled, with any shortfall owed
    * - AXI write and read to one register
      - The order in which they are taken decides (`AXI4-Lite`_)
    * - Grant-side register read against a grant to that slice

@@ -338,9 +338,12 @@ for {set round 1} {$round <= 3} {incr round} {
 foreach pass {1 2} {
   set new_pads {}
   # The margins cover what the sign-off's timer reads worse than this session
-  # (13 ps on the credit inputs at FF, 23 ps on the AXI inputs in shift).
+  # (13 ps on the credit inputs at FF, 23 ps on the AXI inputs in shift), and
+  # in the functional mode also the flat check's reference, which comes up
+  # to 15 ps before the top's registers when these are later than the
+  # slices' (flat hold -0.7 ps at FF on a credit input with 20 ps here).
   read_sdc $::env(FUNC_SDC)
-  pad_input_legs func FF 20 live $link_ends
+  pad_input_legs func FF 30 live $link_ends
   report_mode func_padded_$pass
 
   # setup guard
