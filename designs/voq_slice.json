@@ -53,7 +53,7 @@
       "+test=wrap",
       "+test=registers",
       "+test=reset",
-      "+test=bist",
+      "+test=bist,bist_race",
       "+test=errors",
       "+test=random +seed=1",
       "+test=random +seed=2",

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # Builds the slice testbench with Verilator and runs the runs listed in designs/voq_slice.json.
-# Arguments select runs by test name (for example: tb/run_slice.sh wrap random).
+# Test names as arguments pick the runs that hold them (for example: tb/run_slice.sh wrap random).
 # BENCH_EDIT names a sed script that is applied to copies of the RTL first, and
 # BENCH_BUILD another build folder.
 set -euo pipefail
@@ -37,7 +37,7 @@ verilator --binary --timing -Wno-fatal --timescale 1ns/1ps -j 4 --top-module voq
 status=0
 for run in "${runs[@]}"; do
   name=$(echo "$run" | sed 's/^+test=//; s/ +/,/g')
-  if [ $# -gt 0 ] && ! printf '%s\n' "$@" | grep -qx "${name%%,*}"; then
+  if [ $# -gt 0 ] && ! printf '%s\n' "$@" | grep -qxF -f <(tr , '\n' <<< "$name"); then
     continue
   fi
   log="$build/$name.log"

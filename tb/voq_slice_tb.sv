@@ -157,6 +157,8 @@ module voq_slice_tb;
   bit init_late_reported = 0;
   longint bist_issue = 0;
   longint bist_deadline = 0;
+  bit bist_decided = 1;
+  int bist_refused = 0;
   bit bist_low_seen = 0;
   int bist_runs = 0;
   int bist_index = -1;
@@ -756,6 +758,17 @@ module voq_slice_tb;
         end
       end
 
+      // a cell taken in the cycle after cfg_valid is held when the start is decided
+      if (phase == PHASE_BIST && !bist_decided && cycle == bist_issue + 1) begin
+        bist_decided = 1;
+        if (ing_taken) begin
+          phase = PHASE_READY;
+          bist_refused++;
+        end else begin
+          model.bist_started(cycle);
+        end
+      end
+
       // register request
       if (cfg_valid) begin
         if (cfg_busy)
@@ -773,12 +786,14 @@ module voq_slice_tb;
           port_stall_used = 0;
         end
         if (cfg_write && cfg_addr == ADDR_BIST_CTRL && cfg_wdata[0] && phase == PHASE_READY) begin
-          if (idle_since >= 0 && cycle - idle_since >= 16) begin
+          if (ing_taken) begin
+            bist_refused++;
+          end else if (idle_since >= 0 && cycle - idle_since >= 16) begin
             phase = PHASE_BIST;
             bist_issue = cycle;
             bist_deadline = cycle + CFG_LIMIT + STATUS_LAG;
             bist_low_seen = 0;
-            model.bist_started(cycle);
+            bist_decided = 0;
           end else if (idle_since >= 0) begin
             fail("bench started a memory test too soon after traffic");
           end
@@ -1991,22 +2006,74 @@ module voq_slice_tb;
     end
   endtask
 
-  initial begin
-    void'($value$plusargs("test=%s", test_name));
-    void'($value$plusargs("seed=%d", seed));
-    void'($value$plusargs("bist_index=%d", bist_index));
-    trace = $test$plusargs("trace");
-    random_state ^= 64'(seed) * 64'h2545_F491_4F6C_DD1D;
-    if (test_name == "wrap" || test_name == "bist" || test_name == "bist_fault")
-      max_cycles = 100000;
-    if (test_name == "registers")
-      max_cycles = 40000;
+  // A start whose deciding cycle takes a cell. The write of cycle v is decided
+  // in v + 1 from sts_empty, which counts transfers up to v only, so a cell
+  // offered in v and one offered in v + 1 are both held at the decision. Each
+  // must leave: either the start is ignored, or the slice takes no cell once
+  // the start is decided.
+  task automatic run_bist_race();
+    int d;
+    int flow;
+    longint issue;
+    bit taken;
+    string outcome;
 
-    if (test_name != "registers") begin
-      power_on(10);
-      wait_ready();
+    grant_auto = 0;
+    for (int offset = 0; offset < 2; offset++) begin
+      d = 3 + offset;
+      flow = 4 * d + 1;
+      cycles(30);
+      expect_that(model.idle_state(cycle) && sts_empty, "slice not empty before the memory test write");
+      request_write = 1;
+      request_address = ADDR_BIST_CTRL;
+      request_data = 1;
+      request_holds_grant = 0;
+      cfg_request = 1;
+      if (offset == 0)
+        send(flow, 1);
+      @(checked);
+      issue = cfg_issue;
+      expect_that(cfg_busy && issue == cycle - 1, "memory test write not sent in the expected cycle");
+      if (offset == 1)
+        send(flow, 1);
+      cycles(2);
+      taken = last_handshake == issue + offset;
+      outcome = taken ? "taken" : "not taken";
+      $display("memory test write in cycle %0d, cell of flow %0d offered in cycle %0d and %s", issue, flow,
+               issue + offset, outcome);
+      cycles(20);
+
+      if (taken && (phase != PHASE_READY || !sts_ready)) begin
+        fail($sformatf("memory test started by the write of cycle %0d with a cell taken in cycle %0d; the cell is lost",
+                       issue, issue + offset));
+        return;
+      end
+      if (!taken && phase != PHASE_BIST) begin
+        fail($sformatf("cell offered in cycle %0d not taken, and no memory test started", issue + offset));
+        return;
+      end
+      read_check(ADDR_BIST_CTRL, phase == PHASE_BIST);
+      if (phase == PHASE_BIST)
+        wait_ready();
+      else
+        read_check(ADDR_BIST_STATUS, 0);
+
+      // the cell leaves, and no grant finds an empty destination
+      wait_sent();
+      grant_mask = '{default: 0};
+      grant_mask[d] = 1;
+      drain();
+      check_idle();
+      expect_that(model.sent[flow] == 1, $sformatf("flow %0d sent %0d cells, expected 1", flow, model.sent[flow]));
+      read_check(ADDR_ERROR, 0);
+      read_check(ADDR_CELLS_OUT, model.cells_out);
     end
-    case (test_name)
+    expect_that(bist_refused == 2 - bist_runs, $sformatf("%0d writes ignored and %0d memory tests run of 2 writes",
+                                                         bist_refused, bist_runs));
+  endtask
+
+  task automatic run_one(string name);
+    case (name)
       "workload": run_workload();
       "back_to_back": run_back_to_back();
       "in_flight": run_in_flight();
@@ -2022,13 +2089,71 @@ module voq_slice_tb;
       "reset": run_reset();
       "bist": run_bist();
       "bist_fault": run_bist_fault();
+      "bist_race": run_bist_race();
       "errors": run_errors();
       "random": run_random();
-      default: fail($sformatf("unknown test %s", test_name));
+      default: fail($sformatf("unknown test %s", name));
     endcase
+  endtask
 
-    cycles(30);
-    expect_that(model.egress.size() == 0, "egress still expected at the end");
+  // stimulus settings as a test finds them
+  task automatic restore_settings();
+    ing_queue.delete();
+    ing_valid = 0;
+    ing_auto = 0;
+    ing_rate = 100;
+    flow_first = 0;
+    flow_last = FLOWS - 1;
+    backlog_cap = 1000;
+    grant_auto = 0;
+    grant_rate = 100;
+    grant_random = 0;
+    grant_to_rule = 0;
+    grant_mask = '{default: 1};
+    grant_fifo.delete();
+    grant_script.delete();
+    grant_force.delete();
+    for (int d = 0; d < 64; d++)
+      block_until[d] = -1;
+    bist_runs = 0;
+    bist_refused = 0;
+  endtask
+
+  // A run may name several tests, separated by commas, each from its own reset.
+  initial begin
+    string names [$];
+    int from;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("bist_index=%d", bist_index));
+    trace = $test$plusargs("trace");
+    random_state ^= 64'(seed) * 64'h2545_F491_4F6C_DD1D;
+    from = 0;
+    for (int k = 0; k <= test_name.len(); k++)
+      if (k == test_name.len() || test_name[k] == ",") begin
+        names.push_back(test_name.substr(from, k - 1));
+        from = k + 1;
+      end
+
+    foreach (names[k]) begin
+      if (k > 0)
+        restore_settings();
+      if (names[k] == "wrap" || names[k] == "bist" || names[k] == "bist_fault" || names[k] == "bist_race")
+        max_cycles = cycle + 100000;
+      else if (names[k] == "registers")
+        max_cycles = cycle + 40000;
+      else
+        max_cycles = cycle + 20000;
+      if (names[k] != "registers") begin
+        power_on(10);
+        wait_ready();
+      end
+      $display("test %s from cycle %0d", names[k], cycle);
+      run_one(names[k]);
+      cycles(30);
+      expect_that(model.egress.size() == 0, "egress still expected at the end");
+    end
+
     $display("cycles %0d, cells in %0d, cells out %0d", cycle, model.cells_in, model.cells_out);
     if (failures == 0)
       $display("BENCH PASS");
