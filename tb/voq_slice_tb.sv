@@ -2072,6 +2072,78 @@ module voq_slice_tb;
                                                          bist_refused, bist_runs));
   endtask
 
+  // A weight write between two grants of one flow while its destination is
+  // granted in every cycle. The re-insertion by the second grant, which is
+  // sampled after cfg_done, adds the new increment.
+  task automatic run_increment_run();
+    int d;
+    int a;
+    int b;
+    int first;
+    int second;
+    int next;
+    logic [15:0] served_finish;
+    logic [31:0] value;
+
+    d = 9;
+    a = 4 * d;
+    b = 4 * d + 1;
+    set_increment(b, 1);
+    read_check(ADDR_FLOW_INCREMENT + a, DEFAULT_INCREMENT);
+    send(a, 4);
+    send(b, 100);
+    wait_sent();
+    wait_reported(d, 104);
+    cycles(LANE_LAG + 2);
+    grant_mask = '{default: 0};
+    grant_mask[d] = 1;
+    grant_rate = 100;
+    grant_auto = 1;
+
+    // first grant of flow a, then the write once its cell has left
+    next = served_log.size();
+    first = -1;
+    while (first < 0 && cycle < max_cycles) begin
+      @(checked);
+      for (; next < served_log.size(); next++)
+        if (served_log[next].flow == a && first < 0)
+          first = next;
+    end
+    served_finish = model.finish[a];
+    while (cycle < served_log[first].cycle + GRANT_LATENCY)
+      @(checked);
+    write_register(ADDR_FLOW_INCREMENT + a, 48);
+
+    // the second grant of flow a ends the run
+    second = -1;
+    while (second < 0 && cycle < max_cycles) begin
+      for (; next < served_log.size(); next++)
+        if (served_log[next].flow == a && second < 0)
+          second = next;
+      if (second < 0)
+        @(checked);
+    end
+    grant_auto = 0;
+    $display("flow %0d granted in cycles %0d and %0d, increment written with cfg_done in cycle %0d", a,
+             served_log[first].cycle, served_log[second].cycle, cfg_done_cycle);
+    expect_that(served_log[second].cycle > cfg_done_cycle, "second grant of the flow before the write completed");
+    for (int i = first + 1; i <= second; i++)
+      expect_that(served_log[i].cycle == served_log[i - 1].cycle + 1 && served_log[i].dest == d,
+                  $sformatf("grants to destination %0d not back to back in cycle %0d", d, served_log[i].cycle));
+
+    cycles(READ_LAG);
+    read_register(ADDR_FLOW_GRANT_STATE + a, value);
+    expect_that(value[15:0] == served_finish + 16'd48,
+                $sformatf("flow %0d re-inserted at finish %0d after the write of increment 48, expected %0d + 48 = %0d",
+                          a, value[15:0], served_finish, served_finish + 16'd48));
+
+    // the grants that follow take the flows in the order of the new finish
+    grant_auto = 1;
+    drain();
+    check_idle();
+    read_check(ADDR_FLOW_INCREMENT + a, 48);
+  endtask
+
   task automatic run_one(string name);
     case (name)
       "workload": run_workload();
@@ -2090,6 +2162,7 @@ module voq_slice_tb;
       "bist": run_bist();
       "bist_fault": run_bist_fault();
       "bist_race": run_bist_race();
+      "increment_run": run_increment_run();
       "errors": run_errors();
       "random": run_random();
       default: fail($sformatf("unknown test %s", name));
