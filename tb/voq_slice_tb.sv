@@ -156,6 +156,7 @@ module voq_slice_tb;
   bit ready_previous = 0;
   bit init_late_reported = 0;
   longint bist_issue = 0;
+  longint bist_write = -100;
   longint bist_deadline = 0;
   bit bist_decided = 1;
   int bist_refused = 0;
@@ -638,7 +639,8 @@ module voq_slice_tb;
       fail("ing_ready set while sts_ready is 0");
     if (phase == PHASE_READY && sts_ready && ready_previous && !ing_ready) begin
       held = transfer_total - egress_ring[(cycle - 4) % 8];
-      if (held < FULL_MARK) begin
+      // a write of 1 to BIST_CTRL closes ingress in the cycle that decides its start
+      if (held < FULL_MARK && cycle != bist_write + 1) begin
         if (!port_stall_used && cycle <= port_issue + PORT_WAIT + 2 && last_handshake == cycle - 1
             && busy_since <= port_issue + 4 && (port_done < port_issue || cycle <= port_done + 1)) begin
           port_stall_used = 1;
@@ -785,6 +787,8 @@ module voq_slice_tb;
           port_issue = cycle;
           port_stall_used = 0;
         end
+        if (cfg_write && cfg_addr == ADDR_BIST_CTRL && cfg_wdata[0])
+          bist_write = cycle;
         if (cfg_write && cfg_addr == ADDR_BIST_CTRL && cfg_wdata[0] && phase == PHASE_READY) begin
           if (ing_taken) begin
             bist_refused++;
@@ -1803,10 +1807,13 @@ module voq_slice_tb;
     for (int d = 0; d < DESTINATIONS; d++)
       read_check(ADDR_DEST_STATE + d, 0);
 
-    // traffic again
+    // traffic again, with writes that leave ingress open
     ing_auto = 1;
     grant_auto = 1;
-    cycles(400);
+    cycles(200);
+    write_register(ADDR_BIST_CTRL, 0);
+    write_register(ADDR_ERROR, 32'h1);
+    cycles(200);
     drain();
     check_idle();
     read_check(ADDR_BIST_STATUS, 32'h1);
