@@ -47,13 +47,13 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=back_to_back",
+      "+test=back_to_back,increment_run",
       "+test=last_cell",
       "+test=banks",
       "+test=wrap",
       "+test=registers",
       "+test=reset",
-      "+test=bist",
+      "+test=bist,bist_race",
       "+test=errors",
       "+test=random +seed=1",
       "+test=random +seed=2",
