@@ -599,7 +599,9 @@ puts "eco: [dict size $super_swapped] cells at super-low threshold"
 # worst path, one cell at a time from the port on. A swap stays only while
 # every output of the cell keeps the setup reserve at SS in the functional
 # mode. The twins have the same outline and pins, so no wire changes.
-set hold_swap_margin 14
+# On this layout the flat check read one credit leg 15 ps worse than here
+# (-0.8 ps against +14.4 ps at FF), so the margin reaches 30 ps.
+set hold_swap_margin 30
 set hold_swapped {}
 for {set round 1} {$round <= 3} {incr round} {
   set candidates {}
