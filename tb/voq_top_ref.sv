@@ -29,7 +29,7 @@ class voq_top_ref;
   int        held [DESTINATIONS];
   int        owed [DESTINATIONS];
   bit        waiting_echo;
-  bit [1:0]  marker_number;
+  bit [15:0] marker_number;
   longint    word_time  [$];
   int        word_dest  [$];
   int        word_count [$];
@@ -126,7 +126,7 @@ class voq_top_ref;
     if (!valid)
       return;
     for (int j = 0; j < 2; j++)
-      if (data[32 * j + 31] && data[32 * j + 30] && data[32 * j +: 2] == marker_number)
+      if (data[32 * j + 31] && data[32 * j + 30] && data[32 * j +: 16] == marker_number)
         echo = 1;
     if (waiting_echo) begin
       if (echo)

@@ -5,6 +5,7 @@ module voq_top_tb;
   localparam int FLOWS = 256;
   localparam int FLOWS_USED = 4 * DESTINATIONS;
   localparam logic [63:0] MARKER = 64'h7F00_0000_0000_0000;
+  localparam logic [63:0] MARKER_NUMBER = 64'h0000_0000_0000_FFFF;
   localparam int MARKER_PERIOD = 1024;
   // the internal core reset ends on the fifth edge after rst_core_n rises, and the marker follows within four cycles
   localparam int MARKER_DEADLINE = 8;
@@ -251,6 +252,7 @@ module voq_top_tb;
   bit     credit_hold [DESTINATIONS];
   bit     auto_echo = 1;
   int     echo_delay = 16;
+  int     forward_delay = 0;
   int     markers_to_ignore = 0;
   logic [63:0] inject_word [$];
   logic [63:0] echo_extra = '0;
@@ -272,8 +274,8 @@ module voq_top_tb;
   longint ctrl_rise = -100;
 
   bit     marker_due = 0;
-  bit [1:0] marker_number = 0;
-  bit [1:0] waiting_number = 0;
+  bit [15:0] marker_number = 0;
+  bit [15:0] waiting_number = 0;
   bit [3:0] slice_error [SLICES];
   bit     echo_wait = 1;
   longint echo_cycle = -100;
@@ -402,10 +404,12 @@ module voq_top_tb;
       marker_due = 1;
       power_up_due = target_on;
     end
+    // the marker number survives a reset of either domain alone
+    if (!rst_core_n && !rst_ctrl_n)
+      marker_number = 0;
     if (!rst_ctrl_n && ctrl_up) begin
       ctrl_up = 0;
       ctrl_fall = cycle;
-      marker_number = 0;
     end else if (rst_ctrl_n && !ctrl_up) begin
       ctrl_up = 1;
       ctrl_rise = cycle;
@@ -618,8 +622,8 @@ module voq_top_tb;
         if (sch_tx_data != (MARKER | 64'(marker_number))) begin
           fail($sformatf("first word after core reset %h, expected marker %0d", sch_tx_data, marker_number));
           // follow the number sent, so that one wrong number gives one message
-          if ((sch_tx_data & ~64'h3) == MARKER)
-            marker_number = sch_tx_data[1:0];
+          if ((sch_tx_data & ~MARKER_NUMBER) == MARKER)
+            marker_number = sch_tx_data[15:0];
         end
         if (cycle > core_rise + MARKER_DEADLINE)
           fail($sformatf("marker in cycle %0d after rst_core_n rose, expected by %0d", cycle - core_rise, MARKER_DEADLINE));
@@ -650,8 +654,8 @@ module voq_top_tb;
 
     // sch_rx
     if (core_up && cycle > core_rise + 1) begin
-      if (echo_wait && sch_rx_valid && ((sch_rx_data[31:30] == 2'b11 && sch_rx_data[1:0] == waiting_number)
-                                        || (sch_rx_data[63:62] == 2'b11 && sch_rx_data[33:32] == waiting_number)))
+      if (echo_wait && sch_rx_valid && ((sch_rx_data[31:30] == 2'b11 && sch_rx_data[15:0] == waiting_number)
+                                        || (sch_rx_data[63:62] == 2'b11 && sch_rx_data[47:32] == waiting_number)))
       begin
         echo_wait = 0;
         echo_cycle = cycle;
@@ -789,17 +793,29 @@ module voq_top_tb;
   int     demand_dest [$];
   longint link_time [$];
   logic [63:0] link_word [$];
-  longint echo_at = -1;
-  bit [1:0] echo_number = 0;
+  longint forward_time [$];
+  logic [63:0] forward_word [$];
+  longint echo_time [$];
+  bit [15:0] echo_number [$];
 
+  // The scheduler sees sch_tx forward_delay cycles late. It clears the demand
+  // at every marker, resent ones included, and echoes each with its number
+  // after every credit word that it sent before it saw that marker.
   always @(posedge clk_core) begin : scheduler
     logic [63:0] word;
+    logic [63:0] seen;
     int lanes;
     int d;
     int count;
 
     if (sch_tx_valid === 1'b1) begin
-      if (sch_tx_data[63:56] == 8'h7F) begin
+      forward_time.push_back(cycle + forward_delay);
+      forward_word.push_back(sch_tx_data);
+    end
+    while (forward_time.size() != 0 && forward_time[0] <= cycle) begin
+      seen = forward_word.pop_front();
+      void'(forward_time.pop_front());
+      if (seen[63:56] == 8'h7F) begin
         if (markers_to_ignore > 0)
           markers_to_ignore--;
         else begin
@@ -807,15 +823,16 @@ module voq_top_tb;
             due[d] = 0;
           demand_time.delete();
           demand_dest.delete();
-          if (auto_echo)
-            echo_at = cycle + echo_delay;
-          echo_number = sch_tx_data[1:0];
+          if (auto_echo) begin
+            echo_time.push_back(cycle + echo_delay);
+            echo_number.push_back(seen[15:0]);
+          end
         end
       end else
         for (int s = 0; s < SLICES; s++)
-          if (sch_tx_data[8 * s + 7] && credit_return) begin
+          if (seen[8 * s + 7] && credit_return) begin
             demand_time.push_back(cycle + credit_delay);
-            demand_dest.push_back(sch_tx_data[8 * s +: 6]);
+            demand_dest.push_back(seen[8 * s +: 6]);
           end
     end
     while (demand_time.size() != 0 && demand_time[0] <= cycle) begin
@@ -827,10 +844,10 @@ module voq_top_tb;
     word = '0;
     if (inject_word.size() != 0)
       word = inject_word.pop_front();
-    else if (echo_at >= 0 && cycle >= echo_at) begin
-      word = {echo_extra[63:32], 30'h3000_0000, echo_number};
+    else if (echo_time.size() != 0 && echo_time[0] <= cycle) begin
+      word = {echo_extra[63:32], 16'hC000, echo_number.pop_front()};
+      void'(echo_time.pop_front());
       echo_extra = '0;
-      echo_at = -1;
     end else begin
       // each destination has one lane slot in a frame of 16 cycles, spread so that every slice gets credits every fourth cycle.
       // credits that come in bursts would leave a slice without a grant now and then, below one cell per cycle.
@@ -1297,8 +1314,8 @@ module voq_top_tb;
     return {32'd0, 1'b1, echo, 8'd0, 6'(d), 8'd0, 8'(count)};
   endfunction
 
-  function automatic logic [63:0] echo_lane(bit [1:0] number);
-    return {32'd0, 2'b11, 28'd0, number};
+  function automatic logic [63:0] echo_lane(bit [15:0] number);
+    return {32'd0, 2'b11, 14'd0, number};
   endfunction
 
   // the flow must be idle: a write that meets a stamping of the flow may be used on either side of it
@@ -1772,7 +1789,7 @@ module voq_top_tb;
     reg_check(SCH_STATUS, 32'd1, "SCH_STATUS while waiting for the echo");
 
     // a late echo of the marker before is ignored
-    inject_word.push_back(echo_lane(waiting_number - 2'd1));
+    inject_word.push_back(echo_lane(waiting_number - 16'd1));
     wait_cycles(link_delay + 20);
     reg_check(SCH_STATUS, 32'd1, "SCH_STATUS after an echo of an older marker");
     wait_cycles(200);
@@ -1894,12 +1911,6 @@ module voq_top_tb;
     flow_base[0] = 120;
     flow_span[0] = 4;
     wait_cycles(300);
-
-    // the control reset set the marker number back to 0
-    marker_number = 0;
-    assert_core_reset(4);
-    wait_ready();
-    wait_cycles(200);
     drain();
     final_checks();
   endtask
@@ -2503,6 +2514,77 @@ module voq_top_tb;
     final_checks();
   endtask
 
+  // Power-on over a link whose round trip (1,116 cycles) is longer than the
+  // resend period, so marker 0 is resent before its echo arrives and the echo
+  // of the resent copy is still owed when the wait ends. Slice 0 then takes 40
+  // cells of d, whose credits the scheduler sends after that owed echo.
+  task automatic owed_echo_start(int d, output longint resent);
+    int markers;
+    forward_delay = 700;
+    link_delay = 400;
+    credit_delay = 4;
+    markers = markers_seen;
+    start();
+    resent = last_marker;
+    if (markers_seen - markers != 2)
+      fail($sformatf("%0d markers sent before the echo, expected marker 0 and its resent copy", markers_seen - markers));
+    for (int k = 0; k < 40; k++)
+      offer_cells(0, 4 * d + k % 4, 1);
+    wait_offers_taken(0, 0);
+    wait_cycles(100);
+  endtask
+
+  // the wait ends at the echo of the last marker alone, so the 40 credits sent for the lost cells are discarded
+  task automatic check_owed_credits(int d, longint resent);
+    longint last;
+    while (marker_due || !core_up)
+      @(posedge clk_core);
+    last = last_marker;
+    if (last >= resent + forward_delay + echo_delay + link_delay)
+      fail($sformatf("last marker in cycle %0d, after the echo of the resent marker of cycle %0d could arrive", last, resent));
+    wait_ready(0, SLICES - 1, 2500);
+    note($sformatf("wait for the marker of cycle %0d ended in cycle %0d", last, echo_cycle));
+    // every credit word sent before the last marker's echo has arrived
+    while (cycle < last + forward_delay + echo_delay + link_delay + 40)
+      @(posedge clk_core);
+    reg_check(CREDITS + 16'(4 * d), 32'd0,
+              $sformatf("CREDITS[%0d] after the echo of the last marker, with 40 credits sent for cells lost in the core reset", d));
+    model.apply_all_credits();
+    reg_check(CREDITS + 16'(4 * d), model.credits(d), $sformatf("CREDITS[%0d]", d));
+    reg_check(SCH_STATUS, 32'd0, "SCH_STATUS after the echo");
+  endtask
+
+  // a control reset alone, then a core reset, while the echo of marker 0 is owed
+  task automatic test_marker_ctrl_reset();
+    int d;
+    longint resent;
+    d = 2;
+    owed_echo_start(d, resent);
+    #(0.3);
+    rst_ctrl_n = 1'b0;
+    wait_cycles(4);
+    #(0.3);
+    rst_ctrl_n = 1'b1;
+    good_count_setting = 256;
+    wait_cycles(8);
+    assert_core_reset(4);
+    check_owed_credits(d, resent);
+  endtask
+
+  // four core resets 33 cycles apart while the echo of marker 0 is owed
+  task automatic test_marker_core_resets();
+    int d;
+    longint resent;
+    d = 3;
+    owed_echo_start(d, resent);
+    for (int k = 0; k < 4; k++) begin
+      assert_core_reset(4);
+      if (k < 3)
+        wait_cycles(29);
+    end
+    check_owed_credits(d, resent);
+  endtask
+
   task automatic run_one(string name);
     case (name)
       "workload": test_workload();
@@ -2523,6 +2605,8 @@ module voq_top_tb;
       "top_grant_window": test_top_grant_window();
       "top_deep_threshold": test_top_deep_threshold();
       "top_supply_loss_lane_in_flight": test_top_supply_loss_lane_in_flight();
+      "marker_ctrl_reset": test_marker_ctrl_reset();
+      "marker_core_resets": test_marker_core_resets();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
@@ -2534,6 +2618,7 @@ module voq_top_tb;
     credit_return = 1;
     auto_echo = 1;
     echo_delay = 16;
+    forward_delay = 0;
     markers_to_ignore = 0;
     inject_word.delete();
     echo_extra = '0;
@@ -2555,7 +2640,18 @@ module voq_top_tb;
       flow_span[s] = 16;
       single_time[s].delete();
       single_flow[s].delete();
+      offering[s] = 0;
     end
+    forward_time.delete();
+    forward_word.delete();
+    echo_time.delete();
+    echo_number.delete();
+    link_time.delete();
+    link_word.delete();
+    demand_time.delete();
+    demand_dest.delete();
+    for (int d = 0; d < DESTINATIONS; d++)
+      due[d] = 0;
     model.top_error = '0;
   endtask
 
