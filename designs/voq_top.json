@@ -78,7 +78,7 @@
       "+test=power_up",
       "+test=supply_loss,top_supply_loss_lane_in_flight",
       "+test=back_to_back,all_pairs",
-      "+test=in_flight",
+      "+test=in_flight,top_bist_race",
       "+test=marker_ctrl_reset,marker_core_resets"
     ]
   },

@@ -2585,6 +2585,67 @@ module voq_top_tb;
     check_owed_credits(d, resent);
   endtask
 
+  // A write of 1 to BIST_CTRL of slice 2 while its port offers a cell k cycles
+  // after the write's handshake, for k = 2, 3 and so on until the run starts
+  // before the cell is taken. The write's cfg_valid reaches the slice at a
+  // fixed distance from the handshake, so one k puts the cell in the cycle
+  // after it. Every cell taken must leave, and no run may start with it held.
+  task automatic test_top_bist_race();
+    int s;
+    int d;
+    int ticket;
+    int ignored;
+    longint handshake;
+    logic [31:0] data;
+    s = 2;
+    d = 9;
+    ignored = 0;
+    credit_delay = 4;
+    start();
+    for (int k = 2; k < 24; k++) begin
+      fork
+        axi_access(1, 0, slice_address(s, 16'h00C), 32'd1, 4'hF, ticket);
+        begin
+          do begin
+            @(posedge clk_core);
+            #(0.3);
+          end while (!write_taken);
+          handshake = result_taken[axi_done];
+          offer_cells(s, 4 * d + k % 4, 1, handshake + k - 1);
+        end
+      join
+      if (result_bresp[ticket] !== OKAY)
+        fail($sformatf("BIST_CTRL write of slice %0d: response %b", s, result_bresp[ticket]));
+      while (cycle < handshake + k + 4)
+        @(posedge clk_core);
+      reg_read(slice_address(s, 16'h00C), data);
+
+      if (!offering[s] && last_transfer[s] == handshake + k) begin
+        if (data[0]) begin
+          fail($sformatf("slice %0d took a cell in cycle %0d, %0d cycles after the BIST_CTRL write's handshake, and started the memory test, which overwrites it",
+                         s, handshake + k, k));
+          break;
+        end
+        wait_dest_empty(d, 200);
+        ignored++;
+      end else if (offering[s] && data[0]) begin
+        note($sformatf("memory test started before the cell offered %0d cycles after the handshake", k));
+        if (ignored == 0)
+          fail("the first offset already missed the start, so the cycle after cfg_valid was not tried");
+        single_time[s].delete();
+        single_flow[s].delete();
+        offering[s] = 0;
+        break;
+      end else begin
+        fail($sformatf("cell offered %0d cycles after the handshake: taken in cycle %0d, BIST_CTRL %h", k,
+                       last_transfer[s], data));
+        break;
+      end
+      reg_check(slice_address(s, SLICE_ERROR), 32'd0, $sformatf("slice %0d ERROR after the cell offered %0d cycles after the handshake", s, k));
+    end
+    reg_check(slice_address(s, SLICE_ERROR), 32'd0, $sformatf("slice %0d ERROR", s));
+  endtask
+
   task automatic run_one(string name);
     case (name)
       "workload": test_workload();
@@ -2607,6 +2668,7 @@ module voq_top_tb;
       "top_supply_loss_lane_in_flight": test_top_supply_loss_lane_in_flight();
       "marker_ctrl_reset": test_marker_ctrl_reset();
       "marker_core_resets": test_marker_core_resets();
+      "top_bist_race": test_top_bist_race();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
