@@ -73,7 +73,7 @@
       "+test=contention,top_grant_window,top_deep_threshold",
       "+test=registers,reads",
       "+test=credit_reset,core_reset",
-      "+test=ctrl_reset,test_mode",
+      "+test=ctrl_reset,test_mode,ctrl_reset_write",
       "+test=power_down,refused",
       "+test=power_up",
       "+test=supply_loss,top_supply_loss_lane_in_flight",

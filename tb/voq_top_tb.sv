@@ -2646,6 +2646,66 @@ module voq_top_tb;
     reg_check(slice_address(s, SLICE_ERROR), 32'd0, $sformatf("slice %0d ERROR", s));
   endtask
 
+  // A control reset that falls one to three cycles after the handshake of a
+  // slice write: the write completes in the slice, with no response. Three
+  // increment writes to slice 0, and writes of 1 to BIST_CTRL of the idle
+  // slices 1 and 2, which must start their runs.
+  task automatic test_ctrl_reset_write();
+    int ticket;
+    int s;
+    int after;
+    longint handshake;
+    logic [15:0] address;
+    logic [31:0] value;
+    start();
+    for (int k = 0; k < 5; k++) begin
+      if (k < 3) begin
+        s = 0;
+        after = k + 1;
+        address = slice_address(0, FLOW_INCREMENT + 16'(4 * (120 + k)));
+        value = 32'(40 + k);
+      end else begin
+        s = k - 2;
+        after = k - 2;
+        address = slice_address(s, 16'h00C);
+        value = 32'd1;
+      end
+      fork
+        axi_access(1, 0, address, value, 4'hF, ticket);
+        begin
+          do begin
+            @(posedge clk_core);
+            #(0.3);
+          end while (!write_taken);
+          handshake = result_taken[axi_done];
+          while (cycle < handshake + after) begin
+            @(posedge clk_core);
+            #(0.3);
+          end
+          if (cycle != handshake + after)
+            fail($sformatf("control reset in cycle %0d, %0d after the handshake, expected %0d", cycle, cycle - handshake, after));
+          rst_ctrl_n = 1'b0;
+          note($sformatf("rst_ctrl_n fell in cycle %0d, the write to %h taken at the edge that ends cycle %0d", cycle, address, handshake));
+          wait_cycles(4);
+          #(0.3);
+          rst_ctrl_n = 1'b1;
+        end
+      join
+      if (!result_aborted[ticket])
+        fail($sformatf("write cut by control reset got a response %b", result_bresp[ticket]));
+      good_count_setting = 256;
+      wait_cycles(100);
+      if (k < 3) begin
+        reg_check(address, value, $sformatf("FLOW_INCREMENT[%0d] of slice 0 written before a control reset %0d cycles after the handshake",
+                                            120 + k, after));
+        model.increment[0][120 + k] = value[5:0];
+      end else
+        reg_check(address, 32'd1, $sformatf("BIST_CTRL of slice %0d written with 1 before a control reset %0d cycles after the handshake",
+                                            s, after));
+    end
+    reg_check(GOOD_COUNT, 32'd256, "GOOD_COUNT after control reset");
+  endtask
+
   task automatic run_one(string name);
     case (name)
       "workload": test_workload();
@@ -2669,6 +2729,7 @@ module voq_top_tb;
       "marker_ctrl_reset": test_marker_ctrl_reset();
       "marker_core_resets": test_marker_core_resets();
       "top_bist_race": test_top_bist_race();
+      "ctrl_reset_write": test_ctrl_reset_write();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
