@@ -75,7 +75,7 @@
       "+test=credit_reset,core_reset",
       "+test=ctrl_reset,test_mode,ctrl_reset_write",
       "+test=power_down,refused",
-      "+test=power_up",
+      "+test=power_up,top_debt",
       "+test=supply_loss,top_supply_loss_lane_in_flight",
       "+test=back_to_back,all_pairs",
       "+test=in_flight,top_bist_race",

@@ -4,6 +4,7 @@ class voq_top_ref;
   localparam int DESTINATIONS = 32;
   localparam int FLOWS = 256;
   localparam int CREDIT_MAX = 4095;
+  localparam int DEBT_MAX = 32768;
   localparam int GRANT_TO_EGRESS = 6;
   localparam int VISIBLE_AFTER = 2;
   localparam int CREDIT_TO_GRANT = 4;
@@ -155,6 +156,15 @@ class voq_top_ref;
       held[d] += n;
   endfunction
 
+  // a debt is held up to its bound, and one that would pass it sets the overflow bit
+  function void owe(int d, int n);
+    if (owed[d] + n > DEBT_MAX) begin
+      owed[d] = DEBT_MAX;
+      top_error[0] = 1;
+    end else
+      owed[d] += n;
+  endfunction
+
   // credits sampled in cycle r may serve a grant whose egress is in r + 10 or later
   function void apply_credits(longint c);
     while (word_time.size() != 0 && word_time[0] <= c - CREDIT_TO_EGRESS) begin
@@ -238,7 +248,7 @@ class voq_top_ref;
     if (held[d] > 0)
       held[d]--;
     else if (e - loss_cycle < 16) begin
-      owed[d]++;
+      owe(d, 1);
       top_error[4] = 1;
     end else
       message = append(message, $sformatf("destination %0d granted to slice %0d without a credit", d, s));
@@ -258,7 +268,7 @@ class voq_top_ref;
     for (int d = 0; d < DESTINATIONS; d++) begin
       int taken = lost[d] < held[d] ? lost[d] : held[d];
       held[d] -= taken;
-      owed[d] += lost[d] - taken;
+      owe(d, lost[d] - taken);
       if (lost[d] > taken)
         top_error[4] = 1;
     end

@@ -2706,6 +2706,46 @@ module voq_top_tb;
     reg_check(GOOD_COUNT, 32'd256, "GOOD_COUNT after control reset");
   endtask
 
+  // Five losses of VDD_SW, each with 255 cells of d held in each of slices 4
+  // to 7 and no credit, owe 5,100 credits. The scheduler then sends them in
+  // ten words.
+  task automatic test_top_debt();
+    int d;
+    d = 20;
+    start();
+    credit_hold[d] = 1;
+    for (int round = 0; round < 5; round++) begin
+      for (int s = 4; s < SLICES; s++)
+        for (int k = 0; k < 255; k++)
+          offer_cells(s, 4 * d + k % 4, 1);
+      wait_offers_taken(4, SLICES - 1, 1000);
+      wait_cycles(10);
+      supply_fault = 1;
+      wait_cycles(20);
+      reg_write(TOP_ERROR, 32'h1F);
+      model.top_error = '0;
+      supply_fault = 0;
+      wait_cycles(20);
+      power_target(1);
+      wait_ready(4, SLICES - 1, 1500);
+    end
+    model.apply_all_credits();
+    note($sformatf("destination %0d owes %0d credits, the scheduler holds %0d", d, model.owed[d], due[d]));
+    if (model.owed[d] != 5100)
+      fail($sformatf("bench: %0d credits owed, expected 5,100", model.owed[d]));
+
+    for (int k = 0; k < 10; k++)
+      inject_word.push_back(credit_lane(d, 255) << 32 | credit_lane(d, 255));
+    wait_cycles(link_delay + 40);
+    reg_check(CREDITS + 16'(4 * d), 32'd0, $sformatf("CREDITS[%0d] after 5,100 credits paid a debt of 5,100", d));
+    inject_word.push_back(credit_lane(d, 3));
+    wait_cycles(link_delay + 30);
+    reg_check(CREDITS + 16'(4 * d), 32'd3, $sformatf("CREDITS[%0d] after 3 more credits", d));
+    reg_check(TOP_ERROR, 32'd0, "top ERROR after the debt was paid");
+    model.apply_all_credits();
+    reg_check(CREDITS + 16'(4 * d), model.credits(d), $sformatf("CREDITS[%0d]", d));
+  endtask
+
   task automatic run_one(string name);
     case (name)
       "workload": test_workload();
@@ -2730,6 +2770,7 @@ module voq_top_tb;
       "marker_core_resets": test_marker_core_resets();
       "top_bist_race": test_top_bist_race();
       "ctrl_reset_write": test_ctrl_reset_write();
+      "top_debt": test_top_debt();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
