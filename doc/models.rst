@@ -250,7 +250,8 @@ Counterexamples
 Each seeded fault is set by the constant ``FAULT`` (or, for the window, the
 clear and the threshold, by the constant itself) in a scratch copy of the
 model. Each run stops at the first error, and each trace becomes a testbench
-case. The traces below were found on one thread, which gives the shortest, in
+case, except those of ``FAULT`` 3, whose open ingress during the wait no input
+of the design can bring about. The traces below were found on one thread, which gives the shortest, in
 ``messages`` unless the fault column gives other settings. The traces of
 ``FAULT`` 1 to 3 hold no grant, so they do not depend on the loop length.
 
@@ -259,12 +260,12 @@ case. The traces below were found on one thread, which gives the shortest, in
    ================================ =========================================== ===============================
    Fault                            Trace                                       Testbench case
    ================================ =========================================== ===============================
-   credits counted at once after a  The top takes the echo. Both slices take a  ``top_reset_credits_in_flight``
+   credits counted at once after a  The top takes the echo. Both slices take a  ``credit_reset``
    reset (``FAULT`` 1)              cell for destination 0, the scheduler sends
                                     one credit, and a core reset removes the
                                     cells. The credit is counted, so the top
                                     holds one credit and no cell (7 steps).
-   marker and echo without a        Marker 0 is resent, and the scheduler       ``top_reset_twice_before_echo``
+   marker and echo without a        Marker 0 is resent, and the scheduler       ``marker_core_resets``
    number (``FAULT`` 2)             echoes both copies. The top takes the first
                                     echo, both slices take a cell for
                                     destination 0, and a core reset sends
@@ -272,12 +273,12 @@ case. The traces below were found on one thread, which gives the shortest, in
                                     ends the wait while the arrival words of
                                     the removed cells are still ahead of
                                     marker 1 (7 steps).
-   ingress open while the top       Both slices take a cell for destination 0   ``top_marker_repeat_before_echo``
+   ingress open while the top       Both slices take a cell for destination 0   none
    waits (``FAULT`` 3, no supply    while the top waits, and the marker is
    loss)                            repeated. The scheduler clears the cells'
                                     demand at the resent marker, so they never
                                     get credits (3 steps).
-   ingress open while the top       Both slices take a cell for destination 0   ``top_supply_loss_before_echo``
+   ingress open while the top       Both slices take a cell for destination 0   none
    waits (``FAULT`` 3)              while the top waits, and slice 1 loses its
                                     supply. A cancellation is due while the
                                     top still discards credits (2 steps).
