@@ -345,30 +345,31 @@ each reaches its synchronizer beside its pin within 500 ps, and ``rst_core_n`` c
 the copies of the sequencer's controls within 2 ns. ``test_mode`` and ``scan_en`` are
 static in the functional modes and held by case analysis.
 
-On top_route_11 the block passes sign-off's slack and electrical checks with +8.4 ps of
-setup and +2.6 ps of hold over every mode and corner, and meets every port budget. Flat
-timing across both levels (``make top-flat-timing``) passes on the same layout.
+On top_route_12 the block passes sign-off's slack and electrical checks in the working build
+(setup +5.8 ps, hold +1.2 ps, before the ECO stage's last hold change), and meets every port budget. Flat timing across both levels
+(``make top-flat-timing``) passes on the same layout.
 
-.. list-table:: Flat timing, top_route_11
+.. list-table:: Flat timing, top_route_12
    :header-rows: 1
    :widths: 30 70
 
    * - Check
      - Slack
    * - Setup, ``func``, SS
-     - +4.9 ps
+     - +30.3 ps
    * - Setup, ``func_sw_off``, SS
-     - +2.5 ps
+     - +29.7 ps
    * - Setup, ``shift``, SS
-     - +404.6 ps
+     - +408.8 ps
    * - Hold, ``func`` / ``func_sw_off`` / ``shift``, FF
-     - +6.6 / +6.6 / +6.6 ps
+     - +2.9 / +0.6 / +2.7 ps
 
 The tightest paths are the credit legs from ``sch_rx_data`` into ``u_sch_rx``, where the
 credit sum meets setup and the lane compare meets hold at the same registers. Flat
 timing counts the port budgets from the mean arrival over both levels' registers, which
-comes 17.5 ps after the top's own at SS; the top's ECO stage gives these legs 272
-super-low-threshold cells (``runs/top_route_11.rst``).
+on this layout comes before the top's own registers (top less slices +9.3 ps at SS,
++15.2 ps at FF), so these legs are short of hold rather than of setup; the top's ECO
+stage pads them and gives them regular-threshold cells (``runs/top_route_12.rst``).
 
 Resets and power-up
 ===================
@@ -528,16 +529,16 @@ Views
 Status
 ======
 
-Release 1.0.1 is signed off at both levels. One ``make signoff`` from a clean checkout
-of commit ``8180533`` rebuilt both layouts and ended in SIGNOFF PASS at each level, with
-every project check passing, the whole buffer's power and the drops at 1.25 times full
-load among them, and wrote the hand-off views. The slice's run slice_signoff_8 has
-+39.3 ps of setup, +5.0 ps of hold and 122.70 mW at SS on the workload (estimate); the
-slice has 28,516 cells at synthesis and covers 37,003 um2.
+The design of commit ``cdfe8fd`` mends five defects of release 1.0.1 (the BIST start
+race, the stale increment in a run of grants, the repeated marker number, the slice
+write lost to a control reset and the cut cancellation debt). One ``make signoff`` from
+a clean checkout of that commit rebuilt both layouts. The slice's run slice_signoff_9
+ends in SIGNOFF PASS with +13.7 ps of setup, +4.5 ps of hold and 122.53 mW at SS on the
+workload (estimate); the slice has 28,069 cells at synthesis and covers 37,003 um2.
+The top's sign-off of the same run (top_signoff_8) had not ended when this was written.
 
-The top's layout is top_route_11, and its run top_signoff_7 passes every check of the
-sign-off command, the constraint audit and DRC included, with +8.4 ps of setup and
-+2.6 ps of hold. The project's own checks pass on the same layouts: flat timing across
-both levels, scan shift, reset, clamp simulation, memory BIST, power intent, the clamps
-by name, clock arrivals and SLVT share (0% in the slice, 0.39% at the top).
-``signoff/pending`` is empty.
+Two items are open in ``signoff/pending``. A core reset can put a slice in reset before
+its port's ``ing<i>_ready`` falls (``core_reset_order``), and each reset port's fall
+reaches its own domain's synchronous resets without a bound (``reset_assertion``).
+Integration must not rely on a port's first-edge behaviour under a core reset beyond
+what these items allow.

@@ -9,83 +9,106 @@ scheduler into grants, reports arrivals back, holds the AXI4-Lite registers
 and sequences the switched supply of slices 4 to 7. The slice is hardened once
 and placed eight times in the top.
 
-<img src="runs/top_route_11.png" alt="routed top" width="900">
+<img src="runs/top_route_12.png" alt="routed top" width="900">
 
-The routed top (1,323.088 x 268.92 um, run top_route_11): the eight slices in
+The routed top (1,323.088 x 268.92 um, run top_route_12): the eight slices in
 two rows, the switched row north, the end regions west and east, and the
 registered stages in the channel between the rows.
 
 ## Targets and results
 
 The figures below come from one `make signoff` on a clean checkout of
-commit `8180533` (release 1.0.1, tag `v1.0.1`), which rebuilt both layouts
-(slice_route_12, top_route_11), ran the sign-off command at both levels
-(slice_signoff_8, top_signoff_7) and every project check with its bad case,
-the whole buffer's power (buffer_power_5) and the drop at 1.25 times full
-load (ir_125_6) beside the top's sign-off, and wrote the hand-off views, in
-1 h 40 min (release 1.0: 4 h 26 min). Later commits change records only.
-Figures that rest on the memories' typical-only views are estimates.
+commit `cdfe8fd`, which rebuilt both layouts (slice_route_13,
+top_route_12) and ran the sign-off command at both levels (slice_signoff_9,
+top_signoff_8) with every project check beside the top's sign-off. Later
+commits change records and documents only. Figures that rest on the
+memories' typical-only views are estimates. The top's sign-off and the project's top checks of that run were still running when this was written; their cells say so.
 
 | Target | Limit | Slice | Top | Run |
 | --- | --- | --- | --- | --- |
-| Core clock, setup at SS with OCV, every mode | 1.111 ns | +39.3 ps | +8.4 ps; flat across both levels +4.9 ps (func), +2.5 ps (func_sw_off), +404.6 ps (shift) | slice_signoff_8; top_signoff_7 |
-| Hold at SS and FF, every mode | 0 | +5.0 ps | +2.6 ps; flat +6.6 ps at FF in every mode | slice_signoff_8; top_signoff_7 |
-| Port budgets | ingress 450 ps, egress 500 ps, scheduler 550 ps, AXI4-Lite 1,000 ps | pass | pass, at sign-off and flat | slice_signoff_8; top_signoff_7 |
-| Cells in and out per cycle, sustained | 1 a slice, 8 at the top | 1.000, 1.000 | 8.000, 8.000 | slice_signoff_8; buffer_power_5 |
-| Back-to-back grants of one destination, 1,000 cycles | 1 cell a cycle | 1.000 | 1.000 | slice_signoff_8; top_signoff_7 |
-| Grant to first egress word | 8 cycles | 6 cycles | | slice_signoff_8 |
-| Static drop at 1.25 times full load, a rail, both levels | 3% (2.5% top, 0.5% slice) | 0.23% `VDD`, 0.27% `VSS` | `VDD` 2.15%, `VDD_SW` 2.18%, `VSS` 2.06%; sums 2.38%, 2.41%, 2.33% | ir_125_6 |
-| Static drop at full load, sign-off's own check | 2.0% top, 0.4% slice, a rail | 0.256% `VDD`, 0.269% `VSS` | 1.70% `VDD`, 1.75% `VDD_SW`, 1.65% `VSS` | slice_signoff_8; top_signoff_7 |
-| Drop of VDD with VDD_SW off | 3% | | 2.15% at 1.25 times full load (sum 2.38%); 1.60% at the workload | ir_125_6 |
-| Idle standard-cell power, all slices on | 15% of full load | 12.00% (estimate) | 12.58% for the whole buffer (estimate) | top_signoff_7; buffer_power_5 |
-| Power at full load, whole buffer | reported | | 123.58 mW of cells, 510.17 mW of memories (estimate) | buffer_power_5 |
-| SLVT share | 28% of cells | 0% | 0.39% (272 cells from the ECO stage) | top_signoff_7 |
-| Die, outline at RTL freeze | 37,003 um2 slice, 355,806 um2 top | 311.472 x 118.8 um | 1,323.088 x 268.92 um | slice_signoff_8; top_signoff_7 |
-| Cells at synthesis | 1.5 x plan: 48,000 slice, 26,100 top | 28,516 | 24,135 | slice_signoff_8; top_signoff_7 |
-| Memory BIST in simulation of the final netlist | every macro passes | 19 of 19 | 152 of 152, read through AXI4-Lite | slice_signoff_8; top_signoff_7 |
-| Four-state clamp simulation of the final netlists | no unknown past a clamp; slices 4 to 7 pass again after power-up | | pass | top_signoff_7 |
-| Power intent against the final netlist | every switched output through a named clamp in an always-on row | | 2,336 of 2,336 | top_signoff_7 |
-| Clock arrival over both levels' registers | spread 100 ps, top less slices 30 ps | | 80.2 ps, -17.5 ps (SS); 46.0 ps, +1.6 ps (FF) | top_signoff_7 |
+| Core clock, setup at SS with OCV, every mode | 1.111 ns | +13.7 ps | running; flat across both levels +30.3 ps (func), +29.7 ps (func_sw_off), +408.8 ps (shift) | slice_signoff_9; top_signoff_8 |
+| Hold at SS and FF, every mode | 0 | +4.5 ps | running; flat +2.9 ps (func), +0.6 ps (func_sw_off), +2.7 ps (shift) at FF | slice_signoff_9; top_signoff_8 |
+| Port budgets | ingress 450 ps, egress 500 ps, scheduler 550 ps, AXI4-Lite 1,000 ps | pass | running | slice_signoff_9; top_signoff_8 |
+| Cells in and out per cycle, sustained | 1 a slice, 8 at the top | 1.000, 1.000 | running | slice_signoff_9; top_signoff_8 |
+| Back-to-back grants of one destination, 1,000 cycles | 1 cell a cycle | 1.000 | running | slice_signoff_9; top_signoff_8 |
+| Grant to first egress word | 8 cycles | 6 cycles | | slice_signoff_9 |
+| Static drop at 1.25 times full load, a rail, both levels | 3% (2.5% top, 0.5% slice) | running | running | top_signoff_8 |
+| Static drop at full load, sign-off's own check | 2.0% top, 0.4% slice, a rail | 0.269% worst | running | slice_signoff_9; top_signoff_8 |
+| Drop of VDD with VDD_SW off | 3% | | running | top_signoff_8 |
+| Idle standard-cell power, all slices on | 15% of full load | 11.31% (estimate) | running | slice_signoff_9; top_signoff_8 |
+| Power at full load, whole buffer | reported | | running | top_signoff_8 |
+| SLVT share | 28% of cells | 0% | 0.74% (488 cells from the ECO stage) | slice_signoff_9; top_signoff_8 |
+| Die, outline at RTL freeze | 37,003 um2 slice, 355,806 um2 top | 311.472 x 118.8 um | 1,323.088 x 268.92 um | slice_signoff_9; top_signoff_8 |
+| Cells at synthesis | 1.5 x plan: 48,000 slice, 26,100 top | 28,069 | running | slice_signoff_9; top_signoff_8 |
+| Memory BIST in simulation of the final netlist | every macro passes | 19 of 19 | running | slice_signoff_9; top_signoff_8 |
+| Four-state clamp simulation of the final netlists | no unknown past a clamp; slices 4 to 7 pass again after power-up | | running | top_signoff_8 |
+| Power intent against the final netlist | every switched output through a named clamp in an always-on row | | running | top_signoff_8 |
+| Clock arrival over both levels' registers | spread 100 ps, top less slices 30 ps | | running | top_signoff_8 |
 
 ## Status
 
-Release 1.0.1 (tag `v1.0.1`, commit `8180533`) is signed off at both levels.
-One `make signoff` from a clean checkout ended in SIGNOFF PASS for
-`voq_slice` and `voq_top`, with every project check passing and each bad
-case failing as it must, the whole buffer's power and the drop at 1.25 times
-full load with their maps among them, and `make handoff` wrote every view
-(`runs/top_signoff_7.rst`). Against release 1.0 it takes power and drop at
-sustained full load at both levels, runs the project's drop checks in the
-solver and load model of sign-off's drop check, puts the slice's register
-files under M5 straps at half the core's pitch, adds a centre-line M7 pair
-over each slice at the top, holds the top's clock-tree branch cells in place,
-copies shared inverters that the placement pulled away from their drivers,
-gives the credit legs super-low-threshold cells and pads 74 scan inputs in
-the ECO stage, runs the power and drop checks inside `make signoff`, and
-hands over IR maps, power tables and SDC that stand alone
-(`runs/ir_125_4.rst`, `runs/top_route_11.rst`, [doc/handoff.rst](doc/handoff.rst)).
+The RTL of release 1.0.1 (tag `v1.0.1`) failed five legal inputs, each now
+mended at its cause and held by a testbench case that fails on release
+1.0.1 and passes on this design:
+
+- a BIST start decided in the cycle in which the port took a cell lost the
+  cell (slice `bist_race`, top `top_bist_race`); the slice now holds
+  `ing_ready` at 0 in the deciding cycle
+- a FLOW_INCREMENT write was not used by the next re-insertion of a flow
+  in a run of grants to its destination (slice `increment_run`)
+- the 2-bit marker number, cleared by a control reset, came round again
+  while an echo of an earlier marker with that number could still arrive,
+  so credits for lost cells were counted (top `marker_ctrl_reset`,
+  `marker_core_resets`); the number has 16 bits and survives a reset of
+  either domain alone, with the bound it rests on in
+  [doc/interface.rst](doc/interface.rst) (Scheduler link)
+- a slice write taken by the AXI slave was lost when a control reset came
+  in the next `clk_ctrl` cycle (top `ctrl_reset_write`)
+- a cancellation debt above 4,096 credits was cut silently (top
+  `top_debt`); the debt is held up to 32,768 credits, and the bound sets
+  `ERROR` bit 0
+
+The layouts were built again on this RTL (`runs/top_route_12.rst`), with
+the ECO stage reaching further for super-low-threshold cells and for hold
+on the input legs. One `make signoff` of commit `cdfe8fd` from a clean checkout has signed off the slice (slice_signoff_9, SIGNOFF PASS); the top's sign-off in the same run (top_signoff_8) was still running. On the same layout in the working build, sign-off's slack check passed before the last ECO change (setup +5.8 ps, hold +1.2 ps), and flat timing passes after it (hold +0.6 ps at FF).
+
+Open items, in `signoff/pending` with their figures (`make top-reset-order`):
+
+- `core_reset_order`: a core reset can put a slice in reset before its
+  port's `ing<i>_ready` falls, so a cell taken on the reset's first edge
+  can be lost; the ready fall comes up to 1,819.7 ps after the port and
+  a slice's reset input from 231.9 ps at SS, a worst margin of -1,193.2
+  ps against the 450 ps ready budget
+- `reset_assertion`: each reset port's fall reaches its own domain's
+  synchronous resets through the synchronizer's bypass without a clock or
+  a bound (the control domain's from 135.1 to 802.7 ps after the port at
+  SS), so a register can be half cleared at the first edge, and the AXI
+  slave can take a half-cleared answer from the bridge under a core reset;
+  sign-off's crossing check takes the entries that list these flops on
+  their reasons
 
 Weaknesses that stay:
 
-- the credit legs from `sch_rx_data` into the top's credit registers keep a
-  few picoseconds: +2.6 ps of hold at sign-off and +2.5 ps of setup in the
-  flat check, whose reference comes 16 ps later, since the clock tree
-  balances the top's registers to a slice insertion of 262 ps where this
-  slice takes 272 ps (top's registers 17.5 ps before the slices' at SS); the
-  plan (Scheduler link) gives what a register at the pins would cost
-- the ECO stage's round of low-threshold twins also takes clock-tree cells
-  (15 clock buffers of the final netlist); the clock arrival check passes
-  with them
+- in the last cycle before `sts_ready` rises, the slice is ready inside:
+  a grant then counts as a grant to an empty destination (`ERROR` bit 0,
+  not bit 2), and a memory access is served; the interface says so
+- the router's extraction reads long wires faster than sign-off's (the
+  reset tree's trunk-to-east-branch path +28.0 ps against -8.8 ps); the
+  ECO stage's margins cover the gap found on this layout, and the flat
+  check and the slice's timing views use the router's extraction
+- the credit legs from `sch_rx_data` into the top's credit registers keep
+  a few picoseconds of hold, since the flat check's reference comes 15 ps
+  before the top's registers at FF on this layout
+- the ECO stage's round of low-threshold twins also takes clock-tree cells;
+  the clock arrival check passes with them
 - sign-off's DRC of the top ran on 719 of the die's 3,591 windows
 - the idle figure holds only while the upstream keeps the ingress buses
   still without valid ([doc/interface.rst](doc/interface.rst)); an upstream
   that changes them in every idle cycle raised it to 21.60% on top_route_8
-  (`runs/buffer_power_2.rst`), which the next release takes on
+  (`runs/buffer_power_2.rst`)
 
-`signoff/pending` is empty. The RTL was frozen at commit `13dcc5b` and has
-changed since by review and failing runs (review rows L10, L11, D1 to D8,
-and the runs named in `runs/`), last by four enable copies for the outer
-clamps (top_route_9).
+The RTL was frozen at commit `13dcc5b` and has changed since by review,
+failing runs and the mends above.
 
 ## Building and testing
 
