@@ -128,6 +128,7 @@ level), OpenROAD, Yosys, Verilator, KLayout and the tools listed in
 | `make top-scan-shift top-xcheck top-clamp` | scan shift, reset and clamp simulations on the final netlists |
 | `make top-ir-sw-off`, `make slice-power slice-slvt top-slvt` | drop with VDD_SW off, idle power, SLVT share |
 | `make top-clock-arrivals CLOCK_STAGE=final` | clock arrival spread and offset over the registers of both levels |
+| `make top-reset-order` | figures of the open reset items: each slice's ready fall against its reset input under a core reset, and each reset port's untimed fall over its domain |
 | `make top-bist` | memory BIST of all 152 macros in a simulation of the final netlists, through the AXI4-Lite port |
 | `make top-upf-check top-isolation-check` | the power intent against the final netlist and placement, and the clamps by name |
 | `make buffer-power` | power of the whole buffer by rail, full load and idle, and the idle ratio |
