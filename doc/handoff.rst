@@ -2,7 +2,7 @@
 Hand-off views
 ==============
 
-.. |release| replace:: slice_route_12 (run slice_signoff_8) for ``voq_slice`` and top_route_11 (run top_signoff_7) for ``voq_top``
+.. |release| replace:: slice_route_13 (run slice_signoff_9) for ``voq_slice`` and top_route_12 (run top_signoff_8) for ``voq_top``
 
 The hand-off holds the views of both levels that chip integration needs, one folder a
 level, ``build/handoff/voq_slice`` and ``build/handoff/voq_top``. They are written by
@@ -14,7 +14,7 @@ with its size and fails when one is missing or empty. The views are build output
 are never committed.
 
 The views of this hand-off come from the layouts of |release|, both of commit
-``8180533``, and were written by ``make handoff`` inside that commit's clean
+``cdfe8fd``, and were written by ``make handoff`` inside that commit's clean
 ``make signoff``.
 
 Building

@@ -84,7 +84,7 @@ Both rails are at the same voltage, so no level shifter is needed and none of th
 slices retains state. Every output of slices 4 to 7 passes an AND-gate clamp in the
 always-on rows of the top, enabled by the sequencer, and holds 0 while they are
 isolated. The UPF (``doc/power.upf``) states the two domains, their two power states
-and this isolation. On top_route_11 each of the 2,336 switched outputs reaches its named
+and this isolation. On top_route_12 each of the 2,336 switched outputs reaches its named
 clamp before any other cell (``make top-upf-check``). The clamps and the nets into them
 are held out of timing repair from the floorplan on, so no buffer on ``VDD`` takes an
 input from a switched slice.
@@ -193,8 +193,8 @@ Power
 =====
 
 The power of the whole buffer was taken on the final netlists and parasitics of
-top_route_11 and slice_route_12, at SS in the ``func`` mode, with the activity of the
-top's workload at 8 cells in and out per cycle (buffer_power_5). The memories have typical
+top_route_12 and slice_route_13, at SS in the ``func`` mode, with the activity of the
+top's workload at 8 cells in and out per cycle (buffer_power_6). The memories have typical
 views only, so every figure is an estimate.
 
 .. list-table:: Power of one block by rail
@@ -206,31 +206,31 @@ views only, so every figure is an estimate.
      - Memories
      - Total
    * - Full load, ``VDD``
-     - 70.13 mW
-     - 255.09 mW
-     - 325.22 mW
+     - 68.56 mW
+     - 255.16 mW
+     - 323.72 mW
    * - Full load, ``VDD_SW``
-     - 53.46 mW
-     - 255.08 mW
-     - 308.54 mW
+     - 52.75 mW
+     - 255.15 mW
+     - 307.90 mW
    * - Full load, both
-     - 123.58 mW
-     - 510.17 mW
-     - 633.76 mW
+     - 121.31 mW
+     - 510.32 mW
+     - 631.63 mW
    * - Idle, ``VDD``
-     - 10.30 mW
+     - 9.63 mW
      - 9.80 mW
-     - 20.10 mW
+     - 19.43 mW
    * - Idle, ``VDD_SW``
-     - 5.25 mW
+     - 4.67 mW
      - 9.80 mW
-     - 15.04 mW
+     - 14.47 mW
    * - Idle, both
-     - 15.55 mW
+     - 14.30 mW
      - 19.59 mW
-     - 35.14 mW
+     - 33.90 mW
 
-Idle standard-cell power is 12.58% of full load, within the specification's 15%. The
+Idle standard-cell power is 11.79% of full load, within the specification's 15%. The
 idle figure assumes that the upstream holds ``ing<i>_flow`` and ``ing<i>_data`` while
 ``ing<i>_valid`` is 0, as the interface document states: the buses reach the slices'
 pins through the top without a register. An upstream that drives new data on them in
@@ -262,10 +262,10 @@ Clocks
 only at a ``clk_core`` edge that ends a cycle with ``ctrl_phase`` = 1.
 
 The clock tree inside the block balances the top's registers with the slices'. On
-top_route_11 the arrivals over the registers of both levels are as follows
+top_route_12 the arrivals over the registers of both levels are as follows
 (``make top-clock-arrivals``, without derates).
 
-.. list-table:: Clock arrivals over both levels' registers, top_route_11
+.. list-table:: Clock arrivals over both levels' registers, top_route_12
    :header-rows: 1
    :widths: 20 40 40
 
@@ -273,14 +273,14 @@ top_route_11 the arrivals over the registers of both levels are as follows
      - Spread
      - Top's mean less the slices'
    * - SS
-     - 80.2 ps
-     - -17.5 ps
+     - 79.7 ps
+     - +9.3 ps
    * - FF
-     - 46.0 ps
-     - +1.6 ps
+     - 65.9 ps
+     - +15.2 ps
 
 The timing views give the insertion from the ``clk_core`` pin, derated and depending on
-the pin's slew. It has not been read from the views of top_route_11.
+the pin's slew. It has not been read from the views of top_route_12.
 
 Port budgets
 ============
@@ -345,8 +345,8 @@ each reaches its synchronizer beside its pin within 500 ps, and ``rst_core_n`` c
 the copies of the sequencer's controls within 2 ns. ``test_mode`` and ``scan_en`` are
 static in the functional modes and held by case analysis.
 
-On top_route_12 the block passes sign-off's slack and electrical checks in the working build
-(setup +5.8 ps, hold +1.2 ps, before the ECO stage's last hold change), and meets every port budget. Flat timing across both levels
+On top_route_12 the block passes sign-off's slack and electrical checks in the clean run
+top_signoff_8 (setup +5.8 ps, hold +3.0 ps), and meets every port budget. Flat timing across both levels
 (``make top-flat-timing``) passes on the same layout.
 
 .. list-table:: Flat timing, top_route_12
@@ -387,7 +387,7 @@ At power-on, with ``VDD`` up:
 1. ``clk_core`` runs, ``test_mode`` is 0 and both resets are low. The reset port clears
    the copies of the sequencer's controls at once, so every slice is in reset and
    slices 4 to 7 are isolated. From the first ``clk_core`` edge of the reset,
-   ``pwr_sw_en`` is 0 and no control output is unknown (reset check on top_route_11).
+   ``pwr_sw_en`` is 0 and no control output is unknown (reset check on top_route_12).
 2. ``rst_ctrl_n`` is released, then ``rst_core_n``. The shortest assertions are given in
    the interface document (Resets of one domain, Scheduler link). The testbench holds
    both low for 6 cycles and ``rst_core_n`` for 10 more, and no shorter reset has been
@@ -460,8 +460,8 @@ mode, so shifting neither clamps the chains nor toggles the regulator.
      - Slices 4 to 7
      - ``VDD_SW``
 
-The chains hold 43,389 flops in all, and a shift through every chain passes on the
-final netlists of top_route_11 and the slice. Before chains 8 to 15 are used, slices 4
+The chains hold 43,001 flops in all, and a shift through every chain passes on the
+final netlists of top_route_12 and the slice. Before chains 8 to 15 are used, slices 4
 to 7 must be powered up and in ``ON`` in the functional mode, and ``test_mode`` raised
 after that, because the sequencer holds its state in test mode. A core reset in test
 mode holds every slice in reset until ``test_mode`` falls (interface document, Resets of
@@ -535,7 +535,9 @@ write lost to a control reset and the cut cancellation debt). One ``make signoff
 a clean checkout of that commit rebuilt both layouts. The slice's run slice_signoff_9
 ends in SIGNOFF PASS with +13.7 ps of setup, +4.5 ps of hold and 122.53 mW at SS on the
 workload (estimate); the slice has 28,069 cells at synthesis and covers 37,003 um2.
-The top's sign-off of the same run (top_signoff_8) had not ended when this was written.
+The top's sign-off of the same run (top_signoff_8) passed every check that had ended,
+slack, DRC and LVS among them; its constraint audit and drop check had not ended when
+this was written, so the top is not yet signed off.
 
 Two items are open in ``signoff/pending``. A core reset can put a slice in reset before
 its port's ``ing<i>_ready`` falls (``core_reset_order``), and each reset port's fall

@@ -68,3 +68,7 @@ top_route_11,voq_top,final,8.4,0,2.6,,,,,,on slice_route_12: clock branch cells 
 slice_signoff_8,voq_slice,signoff,39.3,0,5.0,0,0,4982.8,56.1,,release 1.0.1: clean make signoff of 8180533: SIGNOFF PASS (27 passed); drop 0.256/0.269%; recorded
 top_signoff_7,voq_top,signoff,8.4,0,2.6,0,0,7310.7,,24135,release 1.0.1: clean make signoff of 8180533 in 1 h 40 min: SIGNOFF PASS (28 passed) with every project check, power, drops and hand-off; drop 1.70/1.75/1.65%; recorded
 top_signoff_6,voq_top,signoff,8.4,0,2.6,,,,,,clean make signoff of 88c401f in 1 h 36 min: slice PASS; top FAIL only through three net names (fixed in 613e9fe)
+slice_route_13,voq_slice,final,,,,,,,,,mended RTL (BIST start holds ing_ready in its deciding cycle; re-insertion of a repeated row from this grant's increment); byte-identical in the clean run of cdfe8fd
+top_route_12,voq_top,final,5.8,0,3.0,,,,,,mended RTL (16-bit marker number; AXI request at the handshake's next edge; 16-bit credit counters); ECO super-low reach 40 ps (488 cells), input-leg hold pads to 30 ps, hold twins within 30 ps; sign-off figures of top_signoff_8; flat +30.3/+29.7/+408.8 ps setup, +2.9/+0.6/+2.7 ps hold
+slice_signoff_9,voq_slice,signoff,13.7,0,4.5,0,0,4962.3,,28069,clean make signoff of cdfe8fd: SIGNOFF PASS (27 passed); drop 0.269% worst; every slice check passed
+top_signoff_8,voq_top,signoff,5.8,0,3.0,,0,,,25142,clean make signoff of cdfe8fd: 20 checks passed (slack, DRC on 719 windows, LVS, equivalence, benches); constraint audit of two modes and drop check still running when recorded; every project check passed
