@@ -14,8 +14,8 @@ with its size and fails when one is missing or empty. The views are build output
 are never committed.
 
 The views of this hand-off come from the layouts of |release|, both of commit
-``cdfe8fd``, and were written by ``make handoff`` inside that commit's clean
-``make signoff``.
+``cdfe8fd``. ``make handoff`` writes them at the end of that commit's clean ``make
+signoff``, which had not reached that step when this was written.
 
 Building
 ========
