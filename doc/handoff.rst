@@ -229,7 +229,9 @@ be found again by its name. Everything else is the project's SDC unchanged, comm
 included.
 
 One file is written for each corner because the register nearest the mean is not the
-same at each corner. On the layouts of this hand-off the helper named these:
+same at each corner. On the layouts of release 1.0.1 (slice_route_12, top_route_11) the
+helper named these; the hand-off of |release| writes its own, which had not been read
+when this was written:
 
 .. list-table::
    :header-rows: 1
