@@ -889,9 +889,10 @@ module voq_top #(
     .q       (slice_reset_n)
   );
 
-  // Egress gates of slices 0 to 3, beside their ports. These slices take a
-  // core reset a cycle late, through the copy, so the gates close their egress
-  // on the first edge, as the outer clamps do for slices 4 to 7.
+  // Egress gates of slices 0 to 3, beside their ports. The copy puts these
+  // slices in reset as soon as rst_core_n falls; the gates take the core
+  // domain's reset, which follows the port's fall, and close their egress on
+  // the first edge of a core reset, as the outer clamps do for slices 4 to 7.
   for (genvar i = 0; i < 4; i++) begin : g_egress_gate
     logic egress_open;
 
