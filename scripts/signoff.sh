@@ -9,6 +9,12 @@ cd "$(dirname "$0")/.."
 
 MAKE=${MAKE:-make}
 JOBS=${SIGNOFF_JOBS:-8}
+# The top's sign-off audits the constraints of each of its three modes in a
+# one-thread session of about two hours. At 8 jobs the third audit waited
+# for a free job until LVS ended (12:19 in the clean run of 51192f5, almost
+# three hours after that sign-off began); 11 jobs and the four threads of
+# the checks beside it fill the machine's 15 cores.
+TOP_JOBS=${SIGNOFF_TOP_JOBS:-11}
 failed=build/signoff_failed.txt
 mkdir -p build
 rm -f "$failed"
@@ -41,7 +47,7 @@ done
 # within the machine.
 if ! grep -q '^top-layout$' "$failed" 2>/dev/null; then
   stamp top sign-off, beside the power, drop and top checks
-  signoff run signoff/voq_top.toml -j "$JOBS" --record > build/signoff_voq_top.log 2>&1 &
+  signoff run signoff/voq_top.toml -j "$TOP_JOBS" --record > build/signoff_voq_top.log 2>&1 &
   top_pid=$!
 
   stamp power and drop
