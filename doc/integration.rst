@@ -346,7 +346,7 @@ the copies of the sequencer's controls within 2 ns. ``test_mode`` and ``scan_en`
 static in the functional modes and held by case analysis.
 
 On top_route_12 the block passes sign-off's slack and electrical checks in the clean run
-top_signoff_8 (setup +5.8 ps, hold +3.0 ps), and meets every port budget. Flat timing across both levels
+top_signoff_9 (setup +5.8 ps, hold +3.0 ps), and meets every port budget. Flat timing across both levels
 (``make top-flat-timing``) passes on the same layout.
 
 .. list-table:: Flat timing, top_route_12
@@ -532,11 +532,13 @@ Status
 The design of commit ``cdfe8fd`` mends five defects of release 1.0.1 (the BIST start
 race, the stale increment in a run of grants, the repeated marker number, the slice
 write lost to a control reset and the cut cancellation debt). One ``make signoff`` from
-a clean checkout of that commit rebuilt both layouts. The slice's run slice_signoff_9
-ends in SIGNOFF PASS with +13.7 ps of setup, +4.5 ps of hold and 122.53 mW at SS on the
-workload (estimate); the slice has 28,069 cells at synthesis and covers 37,003 um2.
-The top's sign-off of the same run (top_signoff_8) passed every check that had ended,
-slack, DRC and LVS among them; its constraint audit and drop check had not ended when
+a clean checkout of commit ``51192f5``, which differs from it in records, documents and
+one RTL comment, rebuilt both layouts byte for byte as before. The slice's run
+slice_signoff_10 ends in SIGNOFF PASS with +13.7 ps of setup, +4.5 ps of hold and
+122.53 mW at SS on the workload (estimate); the slice has 28,069 cells at synthesis and
+covers 37,003 um2. The top's sign-off of the same run (top_signoff_9) passed every check
+that had ended, slack, DRC, LVS and the drop check (``VDD`` 1.61%, ``VDD_SW`` 1.75%,
+``VSS`` 1.65%) among them; its constraint audit of the ``func`` mode had not ended when
 this was written, so the top is not yet signed off.
 
 Two items are open in ``signoff/pending``. A core reset can put a slice in reset before

@@ -10,18 +10,18 @@ voq_slice,bench_ingress_cells_per_cycle,1
 voq_slice,bench_queues_emptied_with_grants_in_flight,92
 voq_slice,bench_steady_end_ns,5435.6
 voq_slice,bench_steady_start_ns,991.6
-voq_slice,cell_area_um2,4982.77
+voq_slice,cell_area_um2,4962.33
 voq_slice,core_area_um2,36078.2
 voq_slice,die_area_um2,37002.9
 voq_slice,excepted_endpoints,0
 voq_slice,exceptions,2
-voq_slice,hold_slack_ns,0.004972
+voq_slice,hold_slack_ns,0.004506
 voq_slice,period_ns,1.111
-voq_slice,power_mw,122.698
-voq_slice,setup_slack_ns,0.039274
-voq_slice,synth_cells,28516
-voq_slice,timed_endpoints,27964
-voq_slice,wire_length_um,442831
+voq_slice,power_mw,122.526
+voq_slice,setup_slack_ns,0.013709
+voq_slice,synth_cells,28069
+voq_slice,timed_endpoints,27708
+voq_slice,wire_length_um,446864
 voq_top,bench_all_pairs_credits_per_cycle,4
 voq_top,bench_all_pairs_egress_cells_per_cycle,3.921
 voq_top,bench_all_pairs_longest_wait_grants,60

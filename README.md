@@ -18,32 +18,39 @@ registered stages in the channel between the rows.
 ## Targets and results
 
 The figures below come from one `make signoff` on a clean checkout of
-commit `cdfe8fd`, which rebuilt both layouts (slice_route_13,
-top_route_12) and ran the sign-off command at both levels (slice_signoff_9,
-top_signoff_8) with every project check beside the top's sign-off. Later
-commits change records and documents only. Figures that rest on the
-memories' typical-only views are estimates. Every project check of that run passed, each bad case failing as it must. The top's sign-off had passed 20 checks, DRC, LVS and slack among them, when this was written; its constraint audit (two modes) and drop check were still running, so the top is not yet signed off.
+commit `51192f5`, which rebuilt both layouts (slice_route_13,
+top_route_12, byte for byte those of commit `cdfe8fd`'s run) and ran the
+sign-off command at both levels (slice_signoff_10, top_signoff_9) with
+every project check beside the top's sign-off. Later commits change
+records, documents and the sign-off's job count only. Figures that rest on
+the memories' typical-only views are estimates. Every project check of
+that run passed, each bad case failing as it must, and the slice is signed
+off. The top's sign-off had passed 22 checks, DRC, LVS, slack and the drop
+check among them, when this was written; its constraint audit of the
+`func` mode was still running, and the audit's four checks (`sdc`,
+`constrained`, `exceptions`, `clocks`), `levels` and `goals` report only
+once it ends, so the top is not yet signed off.
 
 | Target | Limit | Slice | Top | Run |
 | --- | --- | --- | --- | --- |
-| Core clock, setup at SS with OCV, every mode | 1.111 ns | +13.7 ps | +5.8 ps; flat across both levels +30.3 ps (func), +29.7 ps (func_sw_off), +408.8 ps (shift) | slice_signoff_9; top_signoff_8 |
-| Hold at SS and FF, every mode | 0 | +4.5 ps | +3.0 ps; flat +2.9 ps (func), +0.6 ps (func_sw_off), +2.7 ps (shift) at FF | slice_signoff_9; top_signoff_8 |
-| Port budgets | ingress 450 ps, egress 500 ps, scheduler 550 ps, AXI4-Lite 1,000 ps | pass | pass, at sign-off and flat | slice_signoff_9; top_signoff_8 |
-| Cells in and out per cycle, sustained | 1 a slice, 8 at the top | 1.000, 1.000 | 8.000, 8.000 | slice_signoff_9; buffer_power_6 |
-| Back-to-back grants of one destination, 1,000 cycles | 1 cell a cycle | 1.000 | 1.000 | slice_signoff_9; top_signoff_8 |
-| Grant to first egress word | 8 cycles | 6 cycles | | slice_signoff_9 |
+| Core clock, setup at SS with OCV, every mode | 1.111 ns | +13.7 ps | +5.8 ps; flat across both levels +30.3 ps (func), +29.7 ps (func_sw_off), +408.8 ps (shift) | slice_signoff_10; top_signoff_9 |
+| Hold at SS and FF, every mode | 0 | +4.5 ps | +3.0 ps; flat +2.9 ps (func), +0.6 ps (func_sw_off), +2.7 ps (shift) at FF | slice_signoff_10; top_signoff_9 |
+| Port budgets | ingress 450 ps, egress 500 ps, scheduler 550 ps, AXI4-Lite 1,000 ps | pass | pass, at sign-off and flat | slice_signoff_10; top_signoff_9 |
+| Cells in and out per cycle, sustained | 1 a slice, 8 at the top | 1.000, 1.000 | 8.000, 8.000 | slice_signoff_10; buffer_power_6 |
+| Back-to-back grants of one destination, 1,000 cycles | 1 cell a cycle | 1.000 | 1.000 | slice_signoff_10; top_signoff_9 |
+| Grant to first egress word | 8 cycles | 6 cycles | | slice_signoff_10 |
 | Static drop at 1.25 times full load, a rail, both levels | 3% (2.5% top, 0.5% slice) | 0.198% `VDD`, 0.212% `VSS` | `VDD` 2.01%, `VDD_SW` 2.18%, `VSS` 2.06%; sums 2.21%, 2.38%, 2.27% | ir_125_7 |
-| Static drop at full load, sign-off's own check | 2.0% top, 0.4% slice, a rail | 0.269% worst | still running in top_signoff_8 (1.70%, 1.75%, 1.65% on release 1.0.1) | slice_signoff_9; top_signoff_8 |
-| Drop of VDD with VDD_SW off | 3% | | 2.01% at 1.25 times full load (sum 2.21%); 1.61% at the workload | ir_125_7; top_signoff_8 |
-| Idle standard-cell power, all slices on | 15% of full load | 11.31% (estimate) | 11.79% for the whole buffer (estimate) | slice_signoff_9; top_signoff_8 |
+| Static drop at full load, sign-off's own check | 2.0% top, 0.4% slice, a rail | 0.269% worst | `VDD` 1.61%, `VDD_SW` 1.75%, `VSS` 1.65% | slice_signoff_10; top_signoff_9 |
+| Drop of VDD with VDD_SW off | 3% | | 2.01% at 1.25 times full load (sum 2.21%); 1.61% at the workload | ir_125_7; top_signoff_9 |
+| Idle standard-cell power, all slices on | 15% of full load | 11.31% (estimate) | 11.79% for the whole buffer (estimate) | slice_signoff_10; top_signoff_9 |
 | Power at full load, whole buffer | reported | | 121.31 mW of cells, 510.32 mW of memories (estimate) | buffer_power_6 |
-| SLVT share | 28% of cells | 0% | 0.74% (488 cells from the ECO stage) | slice_signoff_9; top_signoff_8 |
-| Die, outline at RTL freeze | 37,003 um2 slice, 355,806 um2 top | 311.472 x 118.8 um | 1,323.088 x 268.92 um | slice_signoff_9; top_signoff_8 |
-| Cells at synthesis | 1.5 x plan: 48,000 slice, 26,100 top | 28,069 | 25,142 | slice_signoff_9; top_signoff_8 |
-| Memory BIST in simulation of the final netlist | every macro passes | 19 of 19 | 152 of 152, read through AXI4-Lite | slice_signoff_9; top_signoff_8 |
-| Four-state clamp simulation of the final netlists | no unknown past a clamp; slices 4 to 7 pass again after power-up | | pass | top_signoff_8 |
-| Power intent against the final netlist | every switched output through a named clamp in an always-on row | | 2,336 of 2,336 | top_signoff_8 |
-| Clock arrival over both levels' registers | spread 100 ps, top less slices 30 ps | | 79.7 ps, +9.3 ps (SS); 65.9 ps, +15.2 ps (FF) | top_signoff_8 |
+| SLVT share | 28% of cells | 0% | 0.74% (488 cells from the ECO stage) | slice_signoff_10; top_signoff_9 |
+| Die, outline at RTL freeze | 37,003 um2 slice, 355,806 um2 top | 311.472 x 118.8 um | 1,323.088 x 268.92 um | slice_signoff_10; top_signoff_9 |
+| Cells at synthesis | 1.5 x plan: 48,000 slice, 26,100 top | 28,069 | 25,142 | slice_signoff_10; top_signoff_9 |
+| Memory BIST in simulation of the final netlist | every macro passes | 19 of 19 | 152 of 152, read through AXI4-Lite | slice_signoff_10; top_signoff_9 |
+| Four-state clamp simulation of the final netlists | no unknown past a clamp; slices 4 to 7 pass again after power-up | | pass | top_signoff_9 |
+| Power intent against the final netlist | every switched output through a named clamp in an always-on row | | 2,336 of 2,336 | top_signoff_9 |
+| Clock arrival over both levels' registers | spread 100 ps, top less slices 30 ps | | 79.7 ps, +9.3 ps (SS); 65.9 ps, +15.2 ps (FF) | top_signoff_9 |
 
 ## Status
 
@@ -70,13 +77,16 @@ mended at its cause and held by a testbench case that fails on release
 
 The layouts were built again on this RTL (`runs/top_route_12.rst`), with
 the ECO stage reaching further for super-low-threshold cells and for hold
-on the input legs. One `make signoff` of commit `cdfe8fd` from a clean checkout signed off
-the slice (slice_signoff_9, SIGNOFF PASS) and passed every project check;
-the top's sign-off in the same run (top_signoff_8) had passed every check
-that had ended, DRC, LVS, equivalence, the benches and slack (+5.8 ps of
-setup, +3.0 ps of hold) among them, with its constraint audit of two modes
-and its drop check still running when this was written. The top is
-therefore not signed off yet.
+on the input legs. One `make signoff` of commit `51192f5` from a clean
+checkout signed off the slice (slice_signoff_10, SIGNOFF PASS) and passed
+every project check; the top's sign-off in the same run (top_signoff_9)
+passed every check that had ended, DRC, LVS, equivalence, the benches, the
+drop check and slack (+5.8 ps of setup, +3.0 ps of hold) among them. Its
+constraint audit of the `func` mode, one thread of about two hours that
+waited for a free job until LVS ended, was still running when this was
+written. The top is therefore not signed off yet. `make handoff` passed on
+that run's layouts and power results in the working checkout. `make
+signoff` now gives the top's sign-off 11 jobs, so that no audit waits.
 
 Open items, in `signoff/pending` with their figures (`make top-reset-order`):
 
@@ -108,6 +118,15 @@ Weaknesses that stay:
 - the ECO stage's round of low-threshold twins also takes clock-tree cells;
   the clock arrival check passes with them
 - sign-off's DRC of the top ran on 719 of the die's 3,591 windows
+- five mutants of sign-off's draw survive the benches, with no test yet
+  (`runs/slice_signoff_10.rst`, `runs/top_signoff_9.rst`): in the slice,
+  `running` inverted where `u_bist.bist_sel` loads, and `g0_port_valid`
+  stuck at 0 in `probe_taken`; in the top, a clock gate's `test_enable`
+  stuck at 0 (reached only in test mode, which the functional bench does
+  not enter), the lower-bound term of `too_low` inverted (no case drives a
+  counter to -32,768 credits), and `request` inverted where the bridge
+  loads `cfg_addr` (the fields hold from the handshake, so no case the
+  bench runs tells the two apart; not shown to be equivalent)
 - the idle figure holds only while the upstream keeps the ingress buses
   still without valid ([doc/interface.rst](doc/interface.rst)); an upstream
   that changes them in every idle cycle raised it to 21.60% on top_route_8
