@@ -47,7 +47,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=back_to_back,increment_run",
+      "+test=back_to_back,increment_run,grant_side_wait",
       "+test=last_cell",
       "+test=banks",
       "+test=wrap",

@@ -168,7 +168,7 @@ module voq_slice_tb;
 
   bit cfg_busy = 0;
   longint cfg_issue = 0;
-  bit cfg_met_grant = 0;
+  longint cfg_free = -1;
   bit cfg_is_write = 0;
   int cfg_held_address = 0;
   logic [31:0] cfg_held_data = 0;
@@ -527,9 +527,14 @@ module voq_slice_tb;
           check_read(cfg_held_address, cfg_rdata);
           if (cfg_held_address >= ADDR_FLOW_INCREMENT && cfg_held_address < ADDR_FLOW_ENQ_STATE
               && cfg_held_address % 'h100 < FLOWS && cfg_phase == PHASE_READY && phase == PHASE_READY
-              && !cfg_met_grant && cycle != cfg_issue + GRANT_SIDE_READ)
-            fail($sformatf("grant-side read of %h done %0d cycles after cfg_valid, expected %0d", cfg_held_address,
-                           cycle - cfg_issue, GRANT_SIDE_READ));
+              && (cfg_free < 0 || cycle != cfg_free + GRANT_SIDE_READ)) begin
+            if (cfg_free < 0)
+              fail($sformatf("grant-side read of %h done %0d cycles after cfg_valid, with a grant in every cycle",
+                             cfg_held_address, cycle - cfg_issue));
+            else
+              fail($sformatf("grant-side read of %h done %0d cycles after cfg_valid, expected %0d", cfg_held_address,
+                             cycle - cfg_issue, cfg_free + GRANT_SIDE_READ - cfg_issue));
+          end
         end
         cfg_busy = 0;
         cfg_result = cfg_rdata;
@@ -744,6 +749,10 @@ module voq_slice_tb;
         end
       end
 
+      // a grant-side read waits for the first cycle without a grant
+      if (cfg_busy && cfg_free < 0 && !gnt_valid)
+        cfg_free = cycle;
+
       // ingress
       ing_taken = ing_valid && ing_ready;
       if (ing_taken) begin
@@ -777,7 +786,7 @@ module voq_slice_tb;
           fail("bench issued a second register request");
         cfg_busy = 1;
         cfg_issue = cycle;
-        cfg_met_grant = gnt_valid;
+        cfg_free = gnt_valid ? -1 : cycle;
         cfg_is_write = cfg_write;
         cfg_held_address = cfg_addr;
         cfg_held_data = cfg_wdata;
@@ -2151,6 +2160,76 @@ module voq_slice_tb;
     read_check(ADDR_FLOW_INCREMENT + a, 48);
   endtask
 
+  // Grant-side reads whose cfg_valid meets grants to another destination. The
+  // read must wait for the first cycle without a grant and return its own
+  // flow, not the member of the granted row.
+  task automatic run_grant_side_wait();
+    int granted;
+    int probed;
+    int a;
+    int b;
+    int address;
+    int count;
+    longint issue;
+    logic [31:0] expected;
+    logic [31:0] other;
+    logic [31:0] value;
+
+    granted = 5;
+    probed = 9;
+    a = 4 * granted + 1;
+    b = 4 * probed + 1;
+    grant_auto = 0;
+    set_increment(b, 7);
+    send(b, 3);
+    wait_sent();
+    wait_reported(probed, 3);
+    grant_mask = '{default: 0};
+    grant_mask[probed] = 1;
+    drain();
+    grant_mask = '{default: 1};
+    expect_that(model.sent[b] == 3, $sformatf("flow %0d sent %0d cells, expected 3", b, model.sent[b]));
+
+    send(a, 8);
+    wait_sent();
+    wait_reported(granted, 8);
+    cycles(LANE_LAG + 2);
+
+    for (int round = 0; round < 2; round++) begin
+      count = round == 0 ? 1 : 3;
+      address = round == 0 ? ADDR_FLOW_GRANT_STATE + b : ADDR_FLOW_INCREMENT + b;
+      expected = model.current(address);
+      other = model.current(address - b + a);
+      expect_that(expected != other, $sformatf("%s and %s read alike before the test", register_name(address),
+                                               register_name(address - b + a)));
+      issue = cycle;
+      for (int i = 0; i < count; i++)
+        grant_script[issue + i] = granted;
+      request_write = 0;
+      request_address = address;
+      request_data = 0;
+      request_holds_grant = 0;
+      cfg_request = 1;
+      @(checked);
+      expect_that(cfg_busy && cfg_issue == issue, "grant-side read not sent with the first grant");
+      while (cfg_busy && cycle < issue + CFG_LIMIT)
+        @(checked);
+      value = cfg_result;
+      $display("%s read with %0d grants from cfg_valid, done after %0d cycles", register_name(address), count,
+               cfg_done_cycle - issue);
+      expect_that(cfg_done_cycle == issue + count + GRANT_SIDE_READ,
+                  $sformatf("%s read with %0d grants from cfg_valid done after %0d cycles, expected %0d",
+                            register_name(address), count, cfg_done_cycle - issue, count + GRANT_SIDE_READ));
+      expect_that(value == expected, $sformatf("%s read 0x%08x under grants to destination %0d, expected 0x%08x",
+                                               register_name(address), value, granted, expected));
+      cycles(8);
+    end
+
+    drain();
+    check_idle();
+    expect_that(model.sent[a] == 8, $sformatf("flow %0d sent %0d cells, expected 8", a, model.sent[a]));
+  endtask
+
   task automatic run_one(string name);
     case (name)
       "workload": run_workload();
@@ -2170,6 +2249,7 @@ module voq_slice_tb;
       "bist_fault": run_bist_fault();
       "bist_race": run_bist_race();
       "increment_run": run_increment_run();
+      "grant_side_wait": run_grant_side_wait();
       "errors": run_errors();
       "random": run_random();
       default: fail($sformatf("unknown test %s", name));
