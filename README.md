@@ -118,15 +118,22 @@ Weaknesses that stay:
 - the ECO stage's round of low-threshold twins also takes clock-tree cells;
   the clock arrival check passes with them
 - sign-off's DRC of the top ran on 719 of the die's 3,591 windows
-- five mutants of sign-off's draw survive the benches, with no test yet
-  (`runs/slice_signoff_10.rst`, `runs/top_signoff_9.rst`): in the slice,
-  `running` inverted where `u_bist.bist_sel` loads, and `g0_port_valid`
-  stuck at 0 in `probe_taken`; in the top, a clock gate's `test_enable`
-  stuck at 0 (reached only in test mode, which the functional bench does
-  not enter), the lower-bound term of `too_low` inverted (no case drives a
-  counter to -32,768 credits), and `request` inverted where the bridge
-  loads `cfg_addr` (the fields hold from the handshake, so no case the
-  bench runs tells the two apart; not shown to be equivalent)
+- five mutants of sign-off's draw survived the benches in that run
+  (`runs/slice_signoff_10.rst`, `runs/top_signoff_9.rst`). The slice's
+  `g0_port_valid` stuck at 0 in `probe_taken` is now caught by the slice
+  case `grant_side_wait`, added after that run (grant-side reads whose
+  `cfg_valid` meets grants),
+  which fails with that mutant and passes on the design. Two appear
+  equivalent, by reading the RTL and, for the first, a simulation with a
+  monitor, not by a proof: the slice's `running` inverted where
+  `u_bist.bist_sel` loads (it differs only in the cycle after a run ends,
+  when no port of that memory is used), and the top's `request` inverted
+  where the bridge loads `cfg_addr` (the slave's address is stable for at
+  least two `clk_core` edges before `request` rises). Two have no test yet:
+  a clock gate's `test_enable` stuck at 0 in the top (reached only in test
+  mode, which the functional bench does not enter), and the lower-bound
+  term of the top's `too_low` inverted, which only a debt above 24,576
+  credits shows, 25 or more supply losses in one case
 - the idle figure holds only while the upstream keeps the ingress buses
   still without valid ([doc/interface.rst](doc/interface.rst)); an upstream
   that changes them in every idle cycle raised it to 21.60% on top_route_8
