@@ -536,10 +536,11 @@ a clean checkout of commit ``51192f5``, which differs from it in records, docume
 one RTL comment, rebuilt both layouts byte for byte as before. The slice's run
 slice_signoff_10 ends in SIGNOFF PASS with +13.7 ps of setup, +4.5 ps of hold and
 122.53 mW at SS on the workload (estimate); the slice has 28,069 cells at synthesis and
-covers 37,003 um2. The top's sign-off of the same run (top_signoff_9) passed every check
-that had ended, slack, DRC, LVS and the drop check (``VDD`` 1.61%, ``VDD_SW`` 1.75%,
-``VSS`` 1.65%) among them; its constraint audit of the ``func`` mode had not ended when
-this was written, so the top is not yet signed off.
+covers 37,003 um2. The top's sign-off of the same run (top_signoff_9) passed 26 checks,
+slack, DRC, LVS and the drop check (``VDD`` 1.61%, ``VDD_SW`` 1.75%, ``VSS`` 1.65%)
+among them, and failed two: the port registers' clock skew at SS is 62.1 ps against
+55.6 ps, and the die covers 356,070 um2 (1,324.088 x 268.92 um) against the outline of
+355,806 um2. The top is not signed off, and its layout will change.
 
 Two items are open in ``signoff/pending``. A core reset can put a slice in reset before
 its port's ``ing<i>_ready`` falls (``core_reset_order``), and each reset port's fall

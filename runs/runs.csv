@@ -73,4 +73,4 @@ top_route_12,voq_top,final,5.8,0,3.0,,,,,,mended RTL (16-bit marker number; AXI 
 slice_signoff_9,voq_slice,signoff,13.7,0,4.5,0,0,4962.3,,28069,clean make signoff of cdfe8fd: SIGNOFF PASS (27 passed); drop 0.269% worst; every slice check passed
 top_signoff_8,voq_top,signoff,5.8,0,3.0,,0,,,25142,clean make signoff of cdfe8fd: 20 checks passed (slack, DRC on 719 windows, LVS, equivalence, benches); constraint audit of two modes and drop check still running when recorded; every project check passed
 slice_signoff_10,voq_slice,signoff,13.7,0,4.5,0,0,4962.3,,28069,clean make signoff of 51192f5: SIGNOFF PASS (27 passed); drop 0.269% worst; every slice check passed; layout byte for byte slice_route_13
-top_signoff_9,voq_top,signoff,5.8,0,3.0,,0,,,25142,clean make signoff of 51192f5: 22 checks passed (slack, DRC on 719 windows, LVS, drop 1.61/1.75/1.65%); constraint audit of func still running when recorded; every project check passed; layout byte for byte top_route_12
+top_signoff_9,voq_top,signoff,5.8,0,3.0,,0,,,25142,clean make signoff of 51192f5: SIGNOFF FAIL (26 passed; clocks: port skew 62.1 ps over 55.6 ps at SS; goals: die 356,070 um2 over 355,806); drop 1.61/1.75/1.65%; every project check passed

@@ -9,7 +9,14 @@ slice_route_13 and top_route_12 (the same synthesis netlist and DEF). The
 slice's run is slice_signoff_10. The top's sign-off ran from 09:28 beside
 the power, drop and top checks::
 
-@@VERDICT@@
+  SIGNOFF FAIL voq_top (not signed off): 26 passed; failed: clocks, goals;
+    not applicable: lock, frozen, antenna, rebuilt, faults, record
+  FAIL  clocks  22 of 24 items passed, 18987 s
+    fail port_skew/func/SS/clk_core: 0.062093 ns (at most 0.05555),
+      u_ingress0.arrival_valid$_DFF_P_/CLK at 0.9849, mean 1.047; 6 of 192 port registers over
+    fail port_skew/func_sw_off/SS/clk_core: 0.062093 ns (at most 0.05555), 6 of 148 over
+  FAIL  goals   2 of 3 items passed
+    fail die_area_um2: 3.5607e+05 (at most 3.5581e+05)
 
 Setup +5.8 ps at SS (``ing1_flow[7]`` into ``u_ingress1.arrival_valid``),
 hold +3.0 ps at FF (``sch_rx_data[37]`` into ``u_sch_rx.credit_amount[6]``)
@@ -22,7 +29,14 @@ and not verified (the open item ``reset_assertion``). The lock check is not
 applicable in a clone that stands alone; ``signoff lock`` passed in the
 working checkout.
 
-@@AUDIT@@
+The die is 1,324.088 um wide, one micron over the outline at RTL freeze:
+the floorplan sizes each end from its units' area, and the mended RTL's
+east units need one more micron of rows at 36%. The ingress port register
+of slice 0 is clocked 62 ps before the mean of the port registers. Neither
+failure was seen before, since the top's sign-off of cdfe8fd was cut
+before its audit and goals ended. The constraint audit ran one thread a
+mode of about two hours; the ``func`` mode's audit waited for a free job
+until LVS ended at 12:19, so the sign-off ended at 14:47 after 5 h 19 min.
 
 Three mutants of the top's own logic survived the bench, and no test yet
 catches them:
@@ -51,4 +65,5 @@ gave the figures of top_signoff_8, whose layouts are the same:
   FF), memory BIST (152 of 152), the power intent (2,336 clamps) and the
   clamps by name (2,344 gates).
 
-@@HANDOFF@@
+``make handoff`` had not ended in the clone when this was written; run in
+the working checkout on this run's layouts and power results, it passed.

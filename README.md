@@ -22,14 +22,17 @@ commit `51192f5`, which rebuilt both layouts (slice_route_13,
 top_route_12, byte for byte those of commit `cdfe8fd`'s run) and ran the
 sign-off command at both levels (slice_signoff_10, top_signoff_9) with
 every project check beside the top's sign-off. Later commits change
-records, documents and the sign-off's job count only. Figures that rest on
+records, documents, the benches and the sign-off's job count only. Figures that rest on
 the memories' typical-only views are estimates. Every project check of
 that run passed, each bad case failing as it must, and the slice is signed
-off. The top's sign-off had passed 22 checks, DRC, LVS, slack and the drop
-check among them, when this was written; its constraint audit of the
-`func` mode was still running, and the audit's four checks (`sdc`,
-`constrained`, `exceptions`, `clocks`), `levels` and `goals` report only
-once it ends, so the top is not yet signed off.
+off. The top's sign-off ended in SIGNOFF FAIL (top_signoff_9): 26 checks
+passed, DRC, LVS, slack and the drop check among them, and two failed on
+top_route_12. The port registers' clock skew at SS is 62.1 ps against 55.6
+ps in `func` and `func_sw_off` (6 of 192 port registers over, the earliest
+`u_ingress0.arrival_valid` at 984.9 ps against a mean of 1,047 ps), and the
+die covers 356,070 um2 against the outline at RTL freeze of 355,806 um2
+(1,324.088 um wide, since the mended RTL widened the east end by one
+micron). The top is not signed off.
 
 | Target | Limit | Slice | Top | Run |
 | --- | --- | --- | --- | --- |
@@ -45,7 +48,7 @@ once it ends, so the top is not yet signed off.
 | Idle standard-cell power, all slices on | 15% of full load | 11.31% (estimate) | 11.79% for the whole buffer (estimate) | slice_signoff_10; top_signoff_9 |
 | Power at full load, whole buffer | reported | | 121.31 mW of cells, 510.32 mW of memories (estimate) | buffer_power_6 |
 | SLVT share | 28% of cells | 0% | 0.74% (488 cells from the ECO stage) | slice_signoff_10; top_signoff_9 |
-| Die, outline at RTL freeze | 37,003 um2 slice, 355,806 um2 top | 311.472 x 118.8 um | 1,323.088 x 268.92 um | slice_signoff_10; top_signoff_9 |
+| Die, outline at RTL freeze | 37,003 um2 slice, 355,806 um2 top | 311.472 x 118.8 um | FAIL: 1,324.088 x 268.92 um (356,070 um2) | slice_signoff_10; top_signoff_9 |
 | Cells at synthesis | 1.5 x plan: 48,000 slice, 26,100 top | 28,069 | 25,142 | slice_signoff_10; top_signoff_9 |
 | Memory BIST in simulation of the final netlist | every macro passes | 19 of 19 | 152 of 152, read through AXI4-Lite | slice_signoff_10; top_signoff_9 |
 | Four-state clamp simulation of the final netlists | no unknown past a clamp; slices 4 to 7 pass again after power-up | | pass | top_signoff_9 |
@@ -80,13 +83,16 @@ the ECO stage reaching further for super-low-threshold cells and for hold
 on the input legs. One `make signoff` of commit `51192f5` from a clean
 checkout signed off the slice (slice_signoff_10, SIGNOFF PASS) and passed
 every project check; the top's sign-off in the same run (top_signoff_9)
-passed every check that had ended, DRC, LVS, equivalence, the benches, the
-drop check and slack (+5.8 ps of setup, +3.0 ps of hold) among them. Its
-constraint audit of the `func` mode, one thread of about two hours that
-waited for a free job until LVS ended, was still running when this was
-written. The top is therefore not signed off yet. `make handoff` passed on
-that run's layouts and power results in the working checkout. `make
-signoff` now gives the top's sign-off 11 jobs, so that no audit waits.
+passed 26 checks, DRC, LVS, equivalence, the benches, the drop check and
+slack (+5.8 ps of setup, +3.0 ps of hold) among them, and failed two on
+this layout: the port registers' clock skew (62.1 ps at SS, limit 55.6 ps)
+and the die area (356,070 um2, limit 355,806 um2). Both need a new top
+layout (the east end's density, and the clocks of the ingress port
+registers), so the top is not signed off. `make handoff` passed on that
+run's layouts and power results in the working checkout. The constraint
+audit, one thread of about two hours a mode, waited for a free job until
+LVS ended, so the top's sign-off took 5 h 19 min; `make signoff` now gives
+it 11 jobs, so that no audit waits.
 
 Open items, in `signoff/pending` with their figures (`make top-reset-order`):
 
