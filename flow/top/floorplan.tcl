@@ -235,19 +235,34 @@ set keep_out [expr {$gap / 2 + 0.2}]
 # outside the slices' keep-out, which leaves room for the repair, hold and
 # clock buffers. A unit that spills out of the east end takes the tracks of
 # the channel and the strips, the only way west past slices 3 and 7. The
-# east end's 2,162 um2 take 23.2 um of rows at 35%, one more than the outline
-# at RTL freeze allows, and 22.5 um at 36%.
+# west end is sized from its units. The die keeps the outline at RTL freeze,
+# 1,323.088 um wide, so the east end takes the width that the slices and the
+# west end leave: 29.032 um, 23 um of rows outside the keep-out, which hold
+# the east units' 2,286 um2 at 37%. An east end that would hold its units
+# at more than 40% stops the floorplan.
+set outline_width 1323.088
 set end_density {east 0.36 west 0.35}
+set end_density_limit 0.40
 foreach side {east west} {
   set area [expr {[dict get $unit_area $side] / double($dbu * $dbu)}]
+  dict set end_area $side $area
   set ${side}_end [expr {max(11.0, $keep_out + ceil($area / [dict get $end_density $side] / $core_height))}]
-  puts "floorplan: $side units [format %.0f $area] um2, end [set ${side}_end] um"
 }
 
 set slice_left [snap_up [expr {$margin + $west_end}] $step]
 set pitch [expr {$slice_width + $gap}]
 set south_row [expr {$margin + $south_strip}]
 set north_row [expr {$south_row + $slice_height + $channel}]
+set east_end [expr {$outline_width - 2 * $margin - ($slice_left - $margin) - 4 * $slice_width - 3 * $gap}]
+foreach side {east west} {
+  set density [expr {[dict get $end_area $side] / (([set ${side}_end] - $keep_out) * $core_height)}]
+  puts "floorplan: $side units [format %.0f [dict get $end_area $side]] um2, end [format %.3f [set ${side}_end]] um,\
+    [format %.1f [expr {100 * $density}]]% of its rows"
+  if {$density > $end_density_limit} {
+    error "floorplan: the $side end holds its units at [format %.1f [expr {100 * $density}]]%,\
+      over [format %.0f [expr {100 * $end_density_limit}]]% within the outline"
+  }
+}
 set core_width [expr {$slice_left - $margin + 4 * $slice_width + 3 * $gap + $east_end}]
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
