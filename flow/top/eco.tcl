@@ -52,6 +52,22 @@ proc note_touched {instance} {
   }
 }
 
+# A path from a register runs back through its clock tree, whose cells
+# stay: a faster tree cell moves every register behind it. Where the
+# low-threshold round below took tree cells too, it turned 44 of them on
+# the route of the top's outline at RTL freeze, and on top_route_12 the port
+# registers of slice 0's ingress came 62 ps before the mean of the port
+# registers at sign-off, over the 5% of the period that sign-off allows.
+proc on_clock_net {db_inst} {
+  foreach iterm [$db_inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return [regexp {^(clkbuf|clock_)} [$db_inst getName]]
+}
+
 # Delay cells with their delay at FF and their cost at SS, in ps. The costs
 # are those seen on the credit legs, input slew and wire included, about 1.4
 # times the Liberty figure.
@@ -299,14 +315,18 @@ if {[llength $removed] > 0} {
 # and the ingress port registers, and those legs meet hold at FF by 40 ps or
 # more while setup at SS is within a few ps. One buffer a round comes off
 # each such leg, the one nearest its end, while the leg keeps 35 ps of hold
-# at FF.
+# at FF. The sign-off reads these legs' setup up to 28 ps worse than this
+# session (ing1_flow[7] into slice 1: +16.9 ps here, -11.3 ps at sign-off,
+# on the first route of the outline at RTL freeze, where the third round
+# still took 12 buffers), so legs within 40 ps are taken, for up to eight
+# rounds.
 set ingress [get_ports {ing*_valid ing*_flow[*] ing*_data[*]}]
 set slice_pins [get_pins -of_objects [get_cells -filter "ref_name == voq_slice" *] -filter "direction == input"]
 set ingress_ends [concat $slice_pins [get_pins {u_ingress*/D}]]
-for {set round 1} {$round <= 3} {incr round} {
+for {set round 1} {$round <= 8} {incr round} {
   set lifted {}
   foreach path [find_timing_paths -from $ingress -to $ingress_ends -path_delay max -corner SS \
-      -group_path_count 1000 -endpoint_path_count 1 -slack_max 25] {
+      -group_path_count 1000 -endpoint_path_count 1 -slack_max 40] {
     set end [$path pin]
     set early [lindex [find_timing_paths -through $end -from [lindex [[$path path] pins] end] \
       -path_delay min -corner FF] 0]
@@ -343,6 +363,43 @@ foreach pass {1 2} {
   # to 15 ps before the top's registers when these are later than the
   # slices' (flat hold -0.7 ps at FF on a credit input with 20 ps here).
   read_sdc $::env(FUNC_SDC)
+
+  # narrow windows
+  # Where the link's short and long ways share every gate, as into
+  # u_sch_rx.waiting, a pad costs its delay about twice at SS, where setup is
+  # also tight, so the pads are refused and the end stays under the sign-off's
+  # hold gap (4.9 ps here, -7.3 ps at sign-off, on the first route of the
+  # outline at RTL freeze). The worst setup path at SS into each such end
+  # takes the low-threshold twin of its regular-threshold gates first, which
+  # gains far more at SS than it costs at FF, and the pads follow.
+  set window_swaps {}
+  foreach path [find_timing_paths -to $link_ends -path_delay min -corner FF -group_path_count 1000 \
+      -endpoint_path_count 1 -slack_max $signoff_hold_gap] {
+    set long [lindex [find_timing_paths -to [$path pin] -path_delay max -corner SS] 0]
+    foreach pin [[$long path] pins] {
+      if {[$pin is_top_level_port]} {
+        continue
+      }
+      set inst [$pin instance]
+      set name [get_full_name $inst]
+      set cell [$inst liberty_cell]
+      if {$cell eq "NULL" || [dict exists $window_swaps $name]} {
+        continue
+      }
+      set db_inst [sta::sta_to_db_inst $inst]
+      if {![regexp {^(.*)_ASAP7_75t_R$} [get_name $cell] -> base] || [[$db_inst getMaster] isSequential]
+          || [$db_inst isDoNotTouch] || [regexp {^(eco_pad|hold)} $name] || [on_clock_net $db_inst]} {
+        continue
+      }
+      set twin [get_lib_cells -quiet */${base}_ASAP7_75t_L]
+      if {$twin ne ""} {
+        replace_cell [get_cells $name] $twin
+        dict set window_swaps $name 1
+      }
+    }
+  }
+  puts "eco: pass $pass, [dict size $window_swaps] gates of narrow link windows at low threshold"
+
   pad_input_legs func FF 30 live $link_ends
   report_mode func_padded_$pass
 
@@ -441,8 +498,9 @@ foreach pass {1 2} {
 # setup by threshold voltage
 # Ends that still miss setup at SS in the functional mode, or come within
 # the margin, take the low-threshold twin of every regular-threshold cell on
-# their worst path. The twins have the same outline and pins, so no wire
-# changes, and a swap that costs hold at FF below the margin is undone.
+# their worst path, clock-tree cells aside. The twins have the same outline
+# and pins, so no wire changes, and a swap that costs hold at FF below the
+# margin is undone.
 read_sdc $::env(FUNC_SDC)
 set swap_margin 8
 set swapped {}
@@ -464,7 +522,7 @@ for {set round 1} {$round <= 3} {incr round} {
       set master [get_name $cell]
       set db_inst [sta::sta_to_db_inst $inst]
       if {![regexp {^(.*)_ASAP7_75t_R$} $master -> base] || [[$db_inst getMaster] isSequential]
-          || [$db_inst isDoNotTouch]} {
+          || [$db_inst isDoNotTouch] || [on_clock_net $db_inst]} {
         continue
       }
       set twin [get_lib_cells -quiet */${base}_ASAP7_75t_L]
@@ -517,16 +575,6 @@ foreach vt $vt_list {
   if {[[ord::get_db] findLib $library] eq "NULL"} {
     read_lef -library $platform/lef/$library.lef
   }
-}
-# a path from a register runs back through its clock tree, whose cells stay
-proc on_clock_net {db_inst} {
-  foreach iterm [$db_inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
-      return 1
-    }
-  }
-  return [regexp {^(clkbuf|clock_)} [$db_inst getName]]
 }
 set super_swapped {}
 set super_refused {}
