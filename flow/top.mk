@@ -80,12 +80,12 @@ $(TOP_BUILD)/stitch.odb: $(TOP_BUILD)/stitch.inputs $(TOP_BUILD)/place.odb
 
 # from the tree on, hold is repaired at the slow and the fast corner together
 $(TOP_BUILD)/cts.inputs: $(TOP_BUILD)/stitch.inputs FORCE
-	$(call top_inputs_hash,$< flow/top/cts.tcl $(SLICE_FAST_LIB))
+	$(call top_inputs_hash,$< flow/top/cts.tcl flow/top/port_loads.tcl $(SLICE_FAST_LIB))
 $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/cts.inputs $(TOP_BUILD)/stitch.odb
 	$(TOP_HOLD_ENV) SDC=constraints/voq_top_layout.sdc $(LAYOUT) flow/top/cts.tcl > $(TOP_BUILD)/cts.log 2>&1
 
 $(TOP_BUILD)/route.inputs: $(TOP_BUILD)/cts.inputs FORCE
-	$(call top_inputs_hash,$< flow/top/route.tcl flow/top/check_isolation.tcl constraints/voq_top.sdc constraints/voq_top_func_sw_off.sdc)
+	$(call top_inputs_hash,$< flow/top/route.tcl flow/top/port_loads.tcl flow/top/check_isolation.tcl constraints/voq_top.sdc constraints/voq_top_func_sw_off.sdc)
 $(TOP_BUILD)/route.odb: $(TOP_BUILD)/route.inputs $(TOP_BUILD)/cts.odb
 	$(TOP_HOLD_ENV) SDC=constraints/voq_top_layout.sdc $(LAYOUT) flow/top/route.tcl > $(TOP_BUILD)/route.log 2>&1
 

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] libraries.tcl]
+source [file join [file dirname [info script]] port_loads.tcl]
 set_thread_count 4
 read_db $::env(BUILD)/stitch.odb
 read_sdc $::env(SDC)
@@ -430,6 +431,7 @@ repair_timing -setup
 
 # hold at both corners
 repair_timing -hold -hold_margin 8
+buffer_port_loads
 detailed_placement
 check_placement -verbose
 global_connect

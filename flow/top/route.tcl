@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] libraries.tcl]
+source [file join [file dirname [info script]] port_loads.tcl]
 set_thread_count 4
 read_db $::env(BUILD)/cts.odb
 source $platform/setRC.tcl
@@ -61,6 +62,7 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 10
 repair_timing -hold -hold_margin 8
+buffer_port_loads
 detailed_placement
 global_route -end_incremental
 check_placement -verbose
