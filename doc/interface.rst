@@ -702,9 +702,12 @@ top waits (`Ingress gate`_), so no arrival is reported between two markers, a re
 marker clears no demand that counts, and no arrival word meets a marker.
 
 The marker number has 16 bits. Each core reset ends with a new marker. The first new
-marker after power-on carries 0 and each later one the next number, modulo 65,536, and
-a resent marker repeats the number of its marker. No port shows the number between
-markers. A reset of either domain alone leaves the number as it is, and it returns to
+marker after power-on carries 0 and each later one the next number, modulo 65,536, or
+one more for each core reset that began after the number advanced and before its marker
+left; a resent marker repeats the number of its marker. The number advances in the first
+cycle after the internal core reset ends, one cycle before the marker leaves, so a core
+reset whose internal reset is asserted at the edge that would send the marker sends none
+and leaves that number unused. No port shows the number between markers. A reset of either domain alone leaves the number as it is, and it returns to
 0 only when both internal resets are asserted at one ``clk_core`` edge (at power-on, or
 when both domains are reset together). That happens whenever both ports are low at one
 rising edge of ``clk_core``, and can happen when one port falls within eight
