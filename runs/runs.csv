@@ -74,3 +74,6 @@ slice_signoff_9,voq_slice,signoff,13.7,0,4.5,0,0,4962.3,,28069,clean make signof
 top_signoff_8,voq_top,signoff,5.8,0,3.0,,0,,,25142,clean make signoff of cdfe8fd: 20 checks passed (slack, DRC on 719 windows, LVS, equivalence, benches); constraint audit of two modes and drop check still running when recorded; every project check passed
 slice_signoff_10,voq_slice,signoff,13.7,0,4.5,0,0,4962.3,,28069,clean make signoff of 51192f5: SIGNOFF PASS (27 passed); drop 0.269% worst; every slice check passed; layout byte for byte slice_route_13
 top_signoff_9,voq_top,signoff,5.8,0,3.0,,0,,,25142,clean make signoff of 51192f5: SIGNOFF FAIL (26 passed; clocks: port skew 62.1 ps over 55.6 ps at SS; goals: die 356,070 um2 over 355,806); drop 1.61/1.75/1.65%; every project check passed
+top_route_13,voq_top,final,17.8,0,5.1,,,,,,outline at RTL freeze (1323.088 x 268.92 um); ECO keeps tree cells' threshold; port-load buffers; ingress hold buffers off within 40 ps; link windows at low threshold; 1259 super-low cells; sign-off figures of top_signoff_10
+slice_signoff_11,voq_slice,signoff,13.7,0,4.5,0,0,4962.3,,28069,clean make signoff of 2404ee5: SIGNOFF PASS (27 passed); drop 0.269% worst; every slice check passed; layout byte for byte slice_route_13
+top_signoff_10,voq_top,signoff,17.8,0,5.1,,0,7361.1,,25134,clean make signoff of 2404ee5: SIGNOFF PASS (28 passed); port skew 30.0 ps at SS; drop 1.80/1.75/1.65%; flat hold -1.2 ps at FF (failed project check)
