@@ -2,7 +2,7 @@
 Hand-off views
 ==============
 
-.. |release| replace:: slice_route_13 (run slice_signoff_10) for ``voq_slice`` and top_route_12 (run top_signoff_9) for ``voq_top``
+.. |release| replace:: slice_route_13 (run slice_signoff_11) for ``voq_slice`` and top_route_13 (run top_signoff_10) for ``voq_top``
 
 The hand-off holds the views of both levels that chip integration needs, one folder a
 level, ``build/handoff/voq_slice`` and ``build/handoff/voq_top``. They are written by
@@ -14,10 +14,8 @@ with its size and fails when one is missing or empty. The views are build output
 are never committed.
 
 The views of this hand-off come from the layouts of |release|, both of commit
-``51192f5`` and byte for byte those of commit ``cdfe8fd``. ``make handoff`` writes them
-at the end of that commit's clean ``make signoff``, which had not reached that step when
-this was written; the same target, run in the working checkout on that run's layouts
-and power results, passed and wrote every view in 2 min 46 s.
+``2404ee5``. ``make handoff`` wrote them, and its bad cases failed as they must, at the
+end of that commit's clean ``make signoff``.
 
 Building
 ========

@@ -84,7 +84,7 @@ Both rails are at the same voltage, so no level shifter is needed and none of th
 slices retains state. Every output of slices 4 to 7 passes an AND-gate clamp in the
 always-on rows of the top, enabled by the sequencer, and holds 0 while they are
 isolated. The UPF (``doc/power.upf``) states the two domains, their two power states
-and this isolation. On top_route_12 each of the 2,336 switched outputs reaches its named
+and this isolation. On top_route_13 each of the 2,336 switched outputs reaches its named
 clamp before any other cell (``make top-upf-check``). The clamps and the nets into them
 are held out of timing repair from the floorplan on, so no buffer on ``VDD`` takes an
 input from a switched slice.
@@ -193,8 +193,9 @@ Power
 =====
 
 The power of the whole buffer was taken on the final netlists and parasitics of
-top_route_12 and slice_route_13, at SS in the ``func`` mode, with the activity of the
-top's workload at 8 cells in and out per cycle (buffer_power_6). The memories have typical
+top_route_13 and slice_route_13, at SS in the ``func`` mode, with the activity of the
+top's workload at 8 cells in and out per cycle (``make buffer-power`` in the run of
+top_signoff_10). The memories have typical
 views only, so every figure is an estimate.
 
 .. list-table:: Power of one block by rail
@@ -206,31 +207,31 @@ views only, so every figure is an estimate.
      - Memories
      - Total
    * - Full load, ``VDD``
-     - 68.56 mW
+     - 69.65 mW
      - 255.16 mW
-     - 323.72 mW
+     - 324.82 mW
    * - Full load, ``VDD_SW``
      - 52.75 mW
      - 255.15 mW
      - 307.90 mW
    * - Full load, both
-     - 121.31 mW
+     - 122.40 mW
      - 510.32 mW
-     - 631.63 mW
+     - 632.72 mW
    * - Idle, ``VDD``
-     - 9.63 mW
+     - 10.11 mW
      - 9.80 mW
-     - 19.43 mW
+     - 19.90 mW
    * - Idle, ``VDD_SW``
      - 4.67 mW
      - 9.80 mW
      - 14.47 mW
    * - Idle, both
-     - 14.30 mW
+     - 14.78 mW
      - 19.59 mW
-     - 33.90 mW
+     - 34.37 mW
 
-Idle standard-cell power is 11.79% of full load, within the specification's 15%. The
+Idle standard-cell power is 12.07% of full load, within the specification's 15%. The
 idle figure assumes that the upstream holds ``ing<i>_flow`` and ``ing<i>_data`` while
 ``ing<i>_valid`` is 0, as the interface document states: the buses reach the slices'
 pins through the top without a register. An upstream that drives new data on them in
@@ -262,10 +263,10 @@ Clocks
 only at a ``clk_core`` edge that ends a cycle with ``ctrl_phase`` = 1.
 
 The clock tree inside the block balances the top's registers with the slices'. On
-top_route_12 the arrivals over the registers of both levels are as follows
+top_route_13 the arrivals over the registers of both levels are as follows
 (``make top-clock-arrivals``, without derates).
 
-.. list-table:: Clock arrivals over both levels' registers, top_route_12
+.. list-table:: Clock arrivals over both levels' registers, top_route_13
    :header-rows: 1
    :widths: 20 40 40
 
@@ -273,14 +274,14 @@ top_route_12 the arrivals over the registers of both levels are as follows
      - Spread
      - Top's mean less the slices'
    * - SS
-     - 79.7 ps
-     - +9.3 ps
+     - 93.7 ps
+     - +20.8 ps
    * - FF
-     - 65.9 ps
-     - +15.2 ps
+     - 67.3 ps
+     - +19.2 ps
 
 The timing views give the insertion from the ``clk_core`` pin, derated and depending on
-the pin's slew. It has not been read from the views of top_route_12.
+the pin's slew. It has not been read from the views of top_route_13.
 
 Port budgets
 ============
@@ -345,31 +346,33 @@ each reaches its synchronizer beside its pin within 500 ps, and ``rst_core_n`` c
 the copies of the sequencer's controls within 2 ns. ``test_mode`` and ``scan_en`` are
 static in the functional modes and held by case analysis.
 
-On top_route_12 the block passes sign-off's slack and electrical checks in the clean run
-top_signoff_9 (setup +5.8 ps, hold +3.0 ps), and meets every port budget. Flat timing across both levels
-(``make top-flat-timing``) passes on the same layout.
+On top_route_13 the block passes sign-off's slack and electrical checks in the clean run
+top_signoff_10 (setup +17.8 ps, hold +5.1 ps), and meets every port budget, with the
+port registers' clock skew at 30.0 ps at SS against 55.6 ps. Flat timing across both
+levels (``make top-flat-timing``) misses hold at FF on the same layout.
 
-.. list-table:: Flat timing, top_route_12
+.. list-table:: Flat timing, top_route_13
    :header-rows: 1
    :widths: 30 70
 
    * - Check
      - Slack
    * - Setup, ``func``, SS
-     - +30.3 ps
+     - +18.9 ps
    * - Setup, ``func_sw_off``, SS
-     - +29.7 ps
+     - +29.4 ps
    * - Setup, ``shift``, SS
-     - +408.8 ps
+     - +401.8 ps
    * - Hold, ``func`` / ``func_sw_off`` / ``shift``, FF
-     - +2.9 / +0.6 / +2.7 ps
+     - -1.2 / -1.2 / -1.2 ps (open item ``flat_hold``)
 
-The tightest paths are the credit legs from ``sch_rx_data`` into ``u_sch_rx``, where the
-credit sum meets setup and the lane compare meets hold at the same registers. Flat
-timing counts the port budgets from the mean arrival over both levels' registers, which
-on this layout comes before the top's own registers (top less slices +9.3 ps at SS,
-+15.2 ps at FF), so these legs are short of hold rather than of setup; the top's ECO
-stage pads them and gives them regular-threshold cells (``runs/top_route_12.rst``).
+The tightest paths are the legs from ``sch_rx_data`` into ``u_sch_rx``, where the credit
+sum meets setup and the lane compare meets hold at the same registers. Flat timing
+counts the port budgets from the mean arrival over both levels' registers, which on
+this layout comes before the top's own registers (top less slices +20.8 ps at SS,
++19.2 ps at FF), so these legs are short of hold rather than of setup: the lane compare
+into ``u_sch_rx.waiting`` has +5.1 ps of hold at sign-off and -1.2 ps in the flat check.
+Integration that times the block flat should allow for that path.
 
 Resets and power-up
 ===================
@@ -387,7 +390,7 @@ At power-on, with ``VDD`` up:
 1. ``clk_core`` runs, ``test_mode`` is 0 and both resets are low. The reset port clears
    the copies of the sequencer's controls at once, so every slice is in reset and
    slices 4 to 7 are isolated. From the first ``clk_core`` edge of the reset,
-   ``pwr_sw_en`` is 0 and no control output is unknown (reset check on top_route_12).
+   ``pwr_sw_en`` is 0 and no control output is unknown (reset check on top_route_13).
 2. ``rst_ctrl_n`` is released, then ``rst_core_n``. The shortest assertions are given in
    the interface document (Resets of one domain, Scheduler link). The testbench holds
    both low for 6 cycles and ``rst_core_n`` for 10 more, and no shorter reset has been
@@ -461,7 +464,7 @@ mode, so shifting neither clamps the chains nor toggles the regulator.
      - ``VDD_SW``
 
 The chains hold 43,001 flops in all, and a shift through every chain passes on the
-final netlists of top_route_12 and the slice. Before chains 8 to 15 are used, slices 4
+final netlists of top_route_13 and the slice. Before chains 8 to 15 are used, slices 4
 to 7 must be powered up and in ``ON`` in the functional mode, and ``test_mode`` raised
 after that, because the sequencer holds its state in test mode. A core reset in test
 mode holds every slice in reset until ``test_mode`` falls (interface document, Resets of
@@ -529,21 +532,16 @@ Views
 Status
 ======
 
-The design of commit ``cdfe8fd`` mends five defects of release 1.0.1 (the BIST start
-race, the stale increment in a run of grants, the repeated marker number, the slice
-write lost to a control reset and the cut cancellation debt). One ``make signoff`` from
-a clean checkout of commit ``51192f5``, which differs from it in records, documents and
-one RTL comment, rebuilt both layouts byte for byte as before. The slice's run
-slice_signoff_10 ends in SIGNOFF PASS with +13.7 ps of setup, +4.5 ps of hold and
-122.53 mW at SS on the workload (estimate); the slice has 28,069 cells at synthesis and
-covers 37,003 um2. The top's sign-off of the same run (top_signoff_9) passed 26 checks,
-slack, DRC, LVS and the drop check (``VDD`` 1.61%, ``VDD_SW`` 1.75%, ``VSS`` 1.65%)
-among them, and failed two: the port registers' clock skew at SS is 62.1 ps against
-55.6 ps, and the die covers 356,070 um2 (1,324.088 x 268.92 um) against the outline of
-355,806 um2. The top is not signed off, and its layout will change.
+Both levels end in SIGNOFF PASS in one ``make signoff`` from a clean checkout of commit
+``2404ee5``: the slice (slice_signoff_11, slice_route_13) with +13.7 ps of setup, +4.5 ps
+of hold and 122.53 mW at SS on the workload (estimate), 28,069 cells at synthesis on
+37,003 um2; the top (top_signoff_10, top_route_13) with +17.8 ps of setup, +5.1 ps of
+hold, a drop of ``VDD`` 1.80%, ``VDD_SW`` 1.75% and ``VSS`` 1.65% at the workload, and a
+die of 1,323.088 x 268.92 um. Every project check of that run passes but flat timing,
+which misses hold at FF by 1.2 ps, so the design is not signed off.
 
-Two items are open in ``signoff/pending``. A core reset can put a slice in reset before
-its port's ``ing<i>_ready`` falls (``core_reset_order``), and each reset port's fall
-reaches its own domain's synchronous resets without a bound (``reset_assertion``).
-Integration must not rely on a port's first-edge behaviour under a core reset beyond
-what these items allow.
+Three items are open in ``signoff/pending``: the flat hold miss (``flat_hold``); a core
+reset can put a slice in reset before its port's ``ing<i>_ready`` falls
+(``core_reset_order``); and each reset port's fall reaches its own domain's synchronous
+resets without a bound (``reset_assertion``). Integration must not rely on a port's
+first-edge behaviour under a core reset beyond what these items allow.
