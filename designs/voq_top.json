@@ -79,7 +79,8 @@
       "+test=supply_loss,top_supply_loss_lane_in_flight",
       "+test=back_to_back,all_pairs",
       "+test=in_flight,top_bist_race",
-      "+test=marker_ctrl_reset,marker_core_resets"
+      "+test=marker_ctrl_reset,marker_core_resets",
+      "+test=top_debt_bound"
     ]
   },
   "spec": "doc/interface.rst",

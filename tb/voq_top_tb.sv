@@ -2746,6 +2746,49 @@ module voq_top_tb;
     reg_check(CREDITS + 16'(4 * d), model.credits(d), $sformatf("CREDITS[%0d]", d));
   endtask
 
+  // Twenty-five losses of VDD_SW, each with 255 cells of d held in each of
+  // slices 4 to 7 and no credit, owe 25,500 credits, a debt whose counter
+  // lies within 8,192 of the bound of 32,768. Each credit word then pays the
+  // debt down by 510, and the last 3 credits count.
+  task automatic test_top_debt_bound();
+    int d;
+    d = 21;
+    start();
+    cycle_limit = cycle + 60000;
+    credit_hold[d] = 1;
+    for (int round = 0; round < 25; round++) begin
+      for (int s = 4; s < SLICES; s++)
+        for (int k = 0; k < 255; k++)
+          offer_cells(s, 4 * d + k % 4, 1);
+      wait_offers_taken(4, SLICES - 1, 1000);
+      wait_cycles(10);
+      supply_fault = 1;
+      wait_cycles(20);
+      reg_write(TOP_ERROR, 32'h1F);
+      model.top_error = '0;
+      supply_fault = 0;
+      wait_cycles(20);
+      power_target(1);
+      wait_ready(4, SLICES - 1, 1500);
+    end
+    model.apply_all_credits();
+    note($sformatf("destination %0d owes %0d credits, the scheduler holds %0d", d, model.owed[d], due[d]));
+    if (model.owed[d] != 25500)
+      fail($sformatf("bench: %0d credits owed, expected 25,500", model.owed[d]));
+    reg_check(TOP_ERROR, 32'd0, "top ERROR with a debt of 25,500, under its bound");
+
+    for (int k = 0; k < 50; k++)
+      inject_word.push_back(credit_lane(d, 255) << 32 | credit_lane(d, 255));
+    wait_cycles(link_delay + 80);
+    reg_check(CREDITS + 16'(4 * d), 32'd0, $sformatf("CREDITS[%0d] after 25,500 credits paid a debt of 25,500", d));
+    inject_word.push_back(credit_lane(d, 3));
+    wait_cycles(link_delay + 30);
+    reg_check(CREDITS + 16'(4 * d), 32'd3, $sformatf("CREDITS[%0d] after 3 more credits", d));
+    reg_check(TOP_ERROR, 32'd0, "top ERROR after the debt was paid");
+    model.apply_all_credits();
+    reg_check(CREDITS + 16'(4 * d), model.credits(d), $sformatf("CREDITS[%0d]", d));
+  endtask
+
   task automatic run_one(string name);
     case (name)
       "workload": test_workload();
@@ -2771,6 +2814,7 @@ module voq_top_tb;
       "top_bist_race": test_top_bist_race();
       "ctrl_reset_write": test_ctrl_reset_write();
       "top_debt": test_top_debt();
+      "top_debt_bound": test_top_debt_bound();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
