@@ -94,18 +94,20 @@ Weaknesses that stay:
   check (`flat_hold`)
 - sign-off's DRC ran on 719 of the top's 3,591 windows and 77 of the
   slice's 384
-- four mutants of sign-off's draw survive the benches
+- four mutants of sign-off's draw survived the benches in that run
   (`runs/slice_signoff_11.rst`, `runs/top_signoff_10.rst`). Two appear
   equivalent, by reading the RTL and, for the first, a simulation with a
   monitor, not by a proof: the slice's `running` inverted where
   `u_bist.bist_sel` loads (it differs only in the cycle after a run ends,
   when no port of that memory is used), and the top's `request` inverted
   where the bridge loads `cfg_addr` (the slave's address is stable for at
-  least two `clk_core` edges before `request` rises). Two have no test:
-  a clock gate's `test_enable` stuck at 0 in the top (reached only in test
-  mode, which the functional bench does not enter), and the lower-bound
+  least two `clk_core` edges before `request` rises). A clock gate's
+  `test_enable` stuck at 0 in the top has no test (it is reached only in
+  test mode, which the functional bench does not enter). The lower-bound
   term of the top's `too_low` inverted, which only a debt above 24,576
-  credits shows, 25 or more supply losses in one case
+  credits shows, is caught by the top case `top_debt_bound` (25 supply
+  losses, a debt of 25,500 credits, then paid), added after that run: it
+  fails with that mutant and passes on the design
 - the idle figure holds only while the upstream keeps the ingress buses
   still without valid ([doc/interface.rst](doc/interface.rst)); an upstream
   that changes them in every idle cycle raised it to 21.60% on top_route_8
