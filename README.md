@@ -21,8 +21,8 @@ The figures below come from one `make signoff` on a clean checkout of
 commit `2404ee5`, which rebuilt both layouts (slice_route_13 and
 top_route_13, byte for byte the working build's) and ran the sign-off
 command at both levels (slice_signoff_11, top_signoff_10) with every
-project check beside the top's sign-off. Later commits change records and
-documents only. Figures that rest on the memories' typical-only views are
+project check beside the top's sign-off. Later commits change records,
+documents and one case of the top bench only. Figures that rest on the memories' typical-only views are
 estimates. Both levels end in SIGNOFF PASS. One project check failed: flat
 timing across both levels misses hold at FF by 1.2 ps, so the design is not
 signed off (Status).
