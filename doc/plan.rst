@@ -710,11 +710,14 @@ wire delay and 45 to 60 ps in the buffer at SS. The feed to the middle of the co
 is 652.5 um in four stages, each arm of the H 323 um in two, and each branch 161.5 um
 in one, so a column tap is eight stages and 1,137 um from the pin.
 
-The slice's own tree puts its registers 262 ps after its clock pin at SS on average
-(the timing view gives 215 to 263 ps), which is deeper than any leaf tree of the top.
-Each leaf tap therefore gets BUFx4f delay cells ahead of it, added one at a time
-until the mean arrival of its registers is within half a cell of the slice pins'
-mean plus 262 ps. Arrivals for this are taken at SS without derates.
+The slice's own tree puts its registers 249 ps after its clock pin at SS on average
+(measured flat over both levels; the timing view gives 215 to 263 ps), which is deeper
+than any leaf tree of the top. Each leaf tap therefore gets BUFx4f delay cells ahead of
+it, added one at a time until the mean arrival of its registers is within half a cell
+of the slice pins' mean plus 249 ps. Arrivals for this are taken at SS without derates.
+The port budgets count from the mean arrival over the block's registers, nine in ten of
+them in the slices, so a top clocked later than the slices would have less hold behind
+its inputs, flat, than in its own timing.
 
 .. list-table:: Clock limits, over the register clock pins of both levels
    :header-rows: 1

@@ -330,8 +330,14 @@ read_sdc $::env(SDC)
 unset_timing_derate
 
 # Mean arrival of the slice's registers after its clock pin at SS, measured
-# flat on the routed slice (its timing view gives 215 to 263 ps).
-set slice_insertion 262.0
+# flat over both levels (make top-clock-arrivals on top_route_13: 249.3 ps
+# behind every slice's pin; its timing view gives 215 to 263 ps). The flat
+# check counts the input ports' budgets from the mean arrival over both
+# levels' registers, nine in ten of them in the slices, so a top clocked
+# later than the slices reads hold behind its inputs worse there than in
+# its own timing: balanced to 262 ps, the top came 19.2 ps after the slices
+# at FF, and the flat check missed hold by 1.2 ps where sign-off passed.
+set slice_insertion 249.0
 set delay_cell BUFx4f_ASAP7_75t_R
 set delay_limit 8
 

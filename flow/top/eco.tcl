@@ -556,10 +556,10 @@ puts "eco: [dict size $swapped] cells at low threshold"
 # already at low threshold, and the layouts leave them between -2 and +10 ps
 # at SS (runs/top_route_11.rst), while sign-off reads them about 6 ps worse
 # than this session. Ends still within the setup reserve take the super-low
-# twin of each cell on their worst path. The flat check of both levels
-# counts the input ports' budgets from the mean arrival over both levels'
-# registers, which came 16 ps later than this session's reference on
-# top_route_11, so ends behind an input port are taken 16 ps further out.
+# twin of each cell on their worst path. The tree stage balances the top's
+# registers to the slices' (cts.tcl), so the flat check of both levels
+# counts the input ports' budgets from about the same reference as this
+# session, and ends behind an input port take no further reach.
 # Sign-off read hold on the credit legs about 8 ps worse than this session,
 # so a swap that leaves hold at FF under 10 ps is undone, and hold buffers
 # keep their threshold. The specification allows up to 28% of the cells at
@@ -569,7 +569,6 @@ puts "eco: [dict size $swapped] cells at low threshold"
 # step is 40 ps.
 set super_hold_margin 10
 set super_reserve 40
-set flat_offset 16
 foreach vt $vt_list {
   set library asap7sc7p5t_28_[string map {VT ""} $vt]_1x_220121a
   if {[[ord::get_db] findLib $library] eq "NULL"} {
@@ -581,9 +580,8 @@ set super_refused {}
 for {set round 1} {$round <= 3} {incr round} {
   set ends {}
   foreach end [find_timing_paths -path_delay max -corner SS -group_path_count 1000 -endpoint_path_count 1 \
-      -slack_max [expr {$super_reserve + $flat_offset}]] {
-    set from_port [[lindex [[$end path] pins] 0] is_top_level_port]
-    if {[$end slack] * 1e12 < $super_reserve + ($from_port ? $flat_offset : 0)} {
+      -slack_max $super_reserve] {
+    if {[$end slack] * 1e12 < $super_reserve} {
       lappend ends $end
     }
   }
@@ -647,7 +645,7 @@ puts "eco: [dict size $super_swapped] cells at super-low threshold"
 # worst path, one cell at a time from the port on. A swap stays only while
 # every output of the cell keeps the setup reserve at SS in the functional
 # mode. The twins have the same outline and pins, so no wire changes.
-# On this layout the flat check read one credit leg 15 ps worse than here
+# On top_route_12 the flat check read one credit leg 15 ps worse than here
 # (-0.8 ps against +14.4 ps at FF), so the margin reaches 30 ps.
 set hold_swap_margin 30
 set hold_swapped {}
