@@ -61,8 +61,12 @@ set die_height [microns [$die yMax]]
 # within its ends, is VDD_SW, and every other one VDD, so the ends get VDD
 # bumps of their own. The outer row over the north strip would otherwise give
 # VDD twice the bumps of VDD_SW for the same load, so its pads feed the north
-# row from its edge, except the one nearest each gap between switched slices,
-# which is VDD and feeds the strip's wide M8 straps through a short M9 run.
+# row from its edge, except the one nearest each gap between switched slices
+# and the one nearest the middle of each end slice, which are VDD and feed the
+# strip's wide M8 straps through a short M9 run. Without the latter the strip
+# over slice 4 was fed only from the west end and the first gap, 350 um
+# apart, and its ingress legs' hold buffers dropped VDD there by 2.53% at
+# 1.25 times full load.
 set bump_pitch 50.0
 set bump_size 16.0
 set half_pad [expr {$bump_size / 2}]
@@ -71,17 +75,27 @@ set rows [expr {int(floor(($die_height - $bump_size) / $bump_pitch)) + 1}]
 set bump_left [expr {($die_width - ($columns - 1) * $bump_pitch) / 2}]
 set bump_bottom [expr {($die_height - ($rows - 1) * $bump_pitch) / 2}]
 
-set strip_feeds {}
-foreach {left right} {4 5 5 6 6 7} {
-  set gap [expr {([[dict get $slice_boxes $left] xMax] + [[dict get $slice_boxes $right] xMin]) / 2.0 / $dbu}]
+# the power bump of the outer row nearest a point along the die
+proc nearest_power_column {target} {
+  global rows columns bump_left bump_pitch
   set nearest {}
   for {set column [expr {($rows - 1) % 2}]} {$column < $columns} {incr column 2} {
     set x [expr {$bump_left + $column * $bump_pitch}]
-    if {$nearest eq "" || abs($x - $gap) < abs($nearest - $gap)} {
+    if {$nearest eq "" || abs($x - $target) < abs($nearest - $target)} {
       set nearest $x
     }
   }
-  lappend strip_feeds $nearest
+  return $nearest
+}
+
+set strip_feeds {}
+foreach {left right} {4 5 5 6 6 7} {
+  set gap [expr {([[dict get $slice_boxes $left] xMax] + [[dict get $slice_boxes $right] xMin]) / 2.0 / $dbu}]
+  lappend strip_feeds [nearest_power_column $gap]
+}
+foreach end {4 7} {
+  set box [dict get $slice_boxes $end]
+  lappend strip_feeds [nearest_power_column [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]]
 }
 
 set bumps {}
