@@ -77,3 +77,8 @@ top_signoff_9,voq_top,signoff,5.8,0,3.0,,0,,,25142,clean make signoff of 51192f5
 top_route_13,voq_top,final,17.8,0,5.1,,,,,,outline at RTL freeze (1323.088 x 268.92 um); ECO keeps tree cells' threshold; port-load buffers; ingress hold buffers off within 40 ps; link windows at low threshold; 1259 super-low cells; sign-off figures of top_signoff_10
 slice_signoff_11,voq_slice,signoff,13.7,0,4.5,0,0,4962.3,,28069,clean make signoff of 2404ee5: SIGNOFF PASS (27 passed); drop 0.269% worst; every slice check passed; layout byte for byte slice_route_13
 top_signoff_10,voq_top,signoff,17.8,0,5.1,,0,7361.1,,25134,clean make signoff of 2404ee5: SIGNOFF PASS (28 passed); port skew 30.0 ps at SS; drop 1.80/1.75/1.65%; flat hold -1.2 ps at FF (failed project check)
+top_route_14,voq_top,final,11.0,0,6.3,,,,,,tree balanced to the slice insertion measured flat (249 ps); super-low round without further reach behind ports; 1212 super-low cells; 21280 hold buffers; sign-off figures of top_signoff_11
+top_signoff_11,voq_top,signoff,11.0,0,6.3,,0,7710.3,,25134,clean make signoff of 0bac3fa: SIGNOFF FAIL (27 passed; ir: VDD 2.01% over 2.0% in the north strip over slice 4); top-ir-125 failed (VDD 2.53% over the top's 2.5%); flat timing passed (+17.5/+7.8 ps); slice SIGNOFF PASS as slice_signoff_11
+top_route_15,voq_top,final,15.0,0,6.3,,,,,,as top_route_14 with VDD bumps over the middle of slices 4 and 7 (48 VDD and 33 VDD_SW bumps); sign-off figures of top_signoff_12
+slice_signoff_12,voq_slice,signoff,13.7,0,4.5,0,0,4962.3,,28069,clean make signoff of c50e15a: SIGNOFF PASS (27 passed); drop 0.269% worst; every slice check passed; layout byte for byte slice_route_13
+top_signoff_12,voq_top,signoff,15.0,0,6.3,,0,7710.3,,25134,clean make signoff of c50e15a: SIGNOFF PASS (28 passed); port skew 31.3 ps at SS; drop 1.61/1.92/1.65%; every project check passed (flat +17.5/+7.8 ps; drop at 1.25 times full load 2.01/2.40/2.06%)

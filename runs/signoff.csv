@@ -36,17 +36,17 @@ voq_top,bench_ingress_cells_per_cycle,8
 voq_top,bench_queues_emptied_with_grants_in_flight,394
 voq_top,bench_steady_end_ns,2267.9
 voq_top,bench_steady_start_ns,1155.9
-voq_top,cell_area_um2,7361.11
+voq_top,cell_area_um2,7710.27
 voq_top,core_area_um2,352362
 voq_top,die_area_um2,355805
 voq_top,excepted_endpoints,7080
 voq_top,exceptions,15
-voq_top,hold_slack_ns,0.005139
+voq_top,hold_slack_ns,0.006315
 voq_top,max_delays_ns,2.5
 voq_top,multicycles,3
 voq_top,period_ns,1.111
-voq_top,power_mw,483.68
-voq_top,setup_slack_ns,0.017836
+voq_top,power_mw,484.723
+voq_top,setup_slack_ns,0.015017
 voq_top,synth_cells,25134
 voq_top,timed_endpoints,37989
-voq_top,wire_length_um,748013
+voq_top,wire_length_um,747916

@@ -1,6 +1,9 @@
 Top route with feeds over the end slices' strip
 ===============================================
 
+Pictures: ``top_route_15.png`` (whole die), ``top_route_15_east.png`` and
+``top_route_15_west.png`` (the ends), from the release run.
+
 The layout of top_route_14 failed both drop checks in the clean run of
 ``0bac3fa`` (top_signoff_11): the north strip's ``VDD`` over slice 4 read
 2.01% at the workload in sign-off (limit 2.0%) and 2.53% at 1.25 times
