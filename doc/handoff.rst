@@ -2,7 +2,7 @@
 Hand-off views
 ==============
 
-.. |release| replace:: slice_route_13 (run slice_signoff_11) for ``voq_slice`` and top_route_13 (run top_signoff_10) for ``voq_top``
+.. |release| replace:: slice_route_13 (run slice_signoff_12) for ``voq_slice`` and top_route_15 (run top_signoff_12) for ``voq_top``
 
 The hand-off holds the views of both levels that chip integration needs, one folder a
 level, ``build/handoff/voq_slice`` and ``build/handoff/voq_top``. They are written by
@@ -14,7 +14,7 @@ with its size and fails when one is missing or empty. The views are build output
 are never committed.
 
 The views of this hand-off come from the layouts of |release|, both of commit
-``2404ee5``. ``make handoff`` wrote them, and its bad cases failed as they must, at the
+``c50e15a``. ``make handoff`` wrote them, and its bad cases failed as they must, at the
 end of that commit's clean ``make signoff``.
 
 Building
@@ -313,41 +313,41 @@ hand-off every figure was the same to 0.001 ps. The setup figures were:
      - ``ing_valid`` (input)
      - ``clk_core``
      - 510 ps
-     - 1,107.329 ps
-     - 904.514 ps
+     - 1,059.380 ps
+     - 876.977 ps
    * - Slice
      - ``egr_valid`` (output)
      - ``clk_core``
      - 560 ps
-     - 787.767 ps
-     - 575.422 ps
+     - 772.078 ps
+     - 528.409 ps
    * - Top
      - ``sch_rx_valid`` (input)
      - ``clk_core``
      - 550 ps
-     - 1,866.972 ps
-     - 1,847.502 ps
+     - 1,867.797 ps
+     - 1,825.799 ps
    * - Top
      - ``sch_tx_valid`` (output)
      - ``clk_core``
      - 550 ps
-     - 1,431.385 ps
-     - 1,110.490 ps
+     - 1,414.823 ps
+     - 1,080.407 ps
    * - Top
      - ``axi_awvalid`` (input)
      - ``clk_ctrl``
      - 1,000 ps
-     - 2,968.469 ps
-     - 2,493.881 ps
+     - 2,989.797 ps
+     - 2,577.490 ps
    * - Top
      - ``axi_rvalid`` (output)
      - ``clk_ctrl``
      - 1,000 ps
-     - 2,113.366 ps
-     - 1,192.261 ps
+     - 2,126.770 ps
+     - 1,225.481 ps
 
 With the budget of ``sch_tx_valid`` at 540 ps in the hand-off file, its required time
-read 1,441.385 ps against 1,431.385 ps and the check failed, as it must.
+read 1,424.823 ps against 1,414.823 ps and the check failed, as it must.
 
 Limitations
 ===========

@@ -84,7 +84,7 @@ Both rails are at the same voltage, so no level shifter is needed and none of th
 slices retains state. Every output of slices 4 to 7 passes an AND-gate clamp in the
 always-on rows of the top, enabled by the sequencer, and holds 0 while they are
 isolated. The UPF (``doc/power.upf``) states the two domains, their two power states
-and this isolation. On top_route_13 each of the 2,336 switched outputs reaches its named
+and this isolation. On top_route_15 each of the 2,336 switched outputs reaches its named
 clamp before any other cell (``make top-upf-check``). The clamps and the nets into them
 are held out of timing repair from the floorplan on, so no buffer on ``VDD`` takes an
 input from a switched slice.
@@ -129,13 +129,14 @@ along every row.
      - 13
      - Slices 4 to 7, ``VDD`` over the two ends
    * - 259.46 um
-     - 3
-     - 10
+     - 5
+     - 8
      - 14
-     - North strip, ``VDD`` at the three gaps between switched slices
+     - North strip, ``VDD`` at the three gaps between switched slices and over the
+       middle of slices 4 and 7
    * - Total
-     - 46
-     - 35
+     - 48
+     - 33
      - 81
      -
 
@@ -147,7 +148,7 @@ The specification's drop limit is 3% a rail at 1.25 times full-load power. It is
 counted from the bumps, so the package and the board are not in it. The drops of the
 two levels add, and the limit is shared as 2.5% for the top and 0.5% for the slice.
 
-.. list-table:: Static drop at 1.25 times full load (ir_125_6, estimate)
+.. list-table:: Static drop at 1.25 times full load (top_signoff_12, estimate)
    :header-rows: 1
    :widths: 32 17 17 17 17
 
@@ -157,34 +158,34 @@ two levels add, and the limit is shared as 2.5% for the top and 0.5% for the sli
      - Sum
      - Limit
    * - ``VDD``
-     - 2.15%
-     - 0.23%
-     - 2.38%
+     - 2.01%
+     - 0.20%
+     - 2.21%
      - 3.0%
    * - ``VDD_SW``
-     - 2.18%
-     - 0.23%
-     - 2.41%
+     - 2.40%
+     - 0.20%
+     - 2.60%
      - 3.0%
    * - ``VSS``
      - 2.06%
-     - 0.27%
-     - 2.33%
+     - 0.21%
+     - 2.27%
      - 3.0%
    * - ``VDD`` with ``VDD_SW`` off
-     - 2.15%
-     - 0.23%
-     - 2.38%
+     - 2.01%
+     - 0.20%
+     - 2.21%
      - 3.0%
 
-The figures come from the final layouts of top_route_11 and slice_route_12, in the
-drop checks of the clean run top_signoff_6. In the top's analysis each slice draws
-72.88 mW (1.25 times 58.30 mW, its memories at the specification's power and its cells
-in the whole buffer's steady window) and the top's own cells 20.93 mW; the analysis
+The figures come from the final layouts of top_route_15 and slice_route_13, in the
+drop checks of the clean run top_signoff_12. In the top's analysis each slice draws
+72.99 mW (1.25 times 58.39 mW, its memories at the specification's power and its cells
+in the whole buffer's steady window) and the top's own cells 22.55 mW; the analysis
 loads each slice at its centre line, as sign-off's drop check does. These are the drop
-figures for integration. Sign-off's own drop check at full load reads ``VDD`` 1.70%,
-``VDD_SW`` 1.75% and ``VSS`` 1.65% (limit 2.0%) with each slice at 58.39 mW. At the
-workload's power ``VDD`` drops 1.60% with ``VDD_SW`` off (``make top-ir-sw-off``).
+figures for integration. Sign-off's own drop check at full load reads ``VDD`` 1.61%,
+``VDD_SW`` 1.92% and ``VSS`` 1.65% (limit 2.0%) with each slice at 58.39 mW. At the
+workload's power ``VDD`` drops 1.61% with ``VDD_SW`` off (``make top-ir-sw-off``).
 
 The two instances need separate ``VDD_SW`` rails, each with its own regulator, because
 each sequencer must see its own rail's power good fall before it powers up again.
@@ -193,9 +194,9 @@ Power
 =====
 
 The power of the whole buffer was taken on the final netlists and parasitics of
-top_route_13 and slice_route_13, at SS in the ``func`` mode, with the activity of the
+top_route_15 and slice_route_13, at SS in the ``func`` mode, with the activity of the
 top's workload at 8 cells in and out per cycle (``make buffer-power`` in the run of
-top_signoff_10). The memories have typical
+top_signoff_12). The memories have typical
 views only, so every figure is an estimate.
 
 .. list-table:: Power of one block by rail
@@ -207,31 +208,31 @@ views only, so every figure is an estimate.
      - Memories
      - Total
    * - Full load, ``VDD``
-     - 69.65 mW
+     - 70.70 mW
      - 255.16 mW
-     - 324.82 mW
+     - 325.86 mW
    * - Full load, ``VDD_SW``
      - 52.75 mW
      - 255.15 mW
      - 307.90 mW
    * - Full load, both
-     - 122.40 mW
+     - 123.45 mW
      - 510.32 mW
-     - 632.72 mW
+     - 633.77 mW
    * - Idle, ``VDD``
-     - 10.11 mW
+     - 10.28 mW
      - 9.80 mW
-     - 19.90 mW
+     - 20.08 mW
    * - Idle, ``VDD_SW``
      - 4.67 mW
      - 9.80 mW
      - 14.47 mW
    * - Idle, both
-     - 14.78 mW
+     - 14.96 mW
      - 19.59 mW
-     - 34.37 mW
+     - 34.55 mW
 
-Idle standard-cell power is 12.07% of full load, within the specification's 15%. The
+Idle standard-cell power is 12.12% of full load, within the specification's 15%. The
 idle figure assumes that the upstream holds ``ing<i>_flow`` and ``ing<i>_data`` while
 ``ing<i>_valid`` is 0, as the interface document states: the buses reach the slices'
 pins through the top without a register. An upstream that drives new data on them in
@@ -263,10 +264,10 @@ Clocks
 only at a ``clk_core`` edge that ends a cycle with ``ctrl_phase`` = 1.
 
 The clock tree inside the block balances the top's registers with the slices'. On
-top_route_13 the arrivals over the registers of both levels are as follows
+top_route_15 the arrivals over the registers of both levels are as follows
 (``make top-clock-arrivals``, without derates).
 
-.. list-table:: Clock arrivals over both levels' registers, top_route_13
+.. list-table:: Clock arrivals over both levels' registers, top_route_15
    :header-rows: 1
    :widths: 20 40 40
 
@@ -274,14 +275,14 @@ top_route_13 the arrivals over the registers of both levels are as follows
      - Spread
      - Top's mean less the slices'
    * - SS
-     - 93.7 ps
-     - +20.8 ps
+     - 97.3 ps
+     - -4.6 ps
    * - FF
-     - 67.3 ps
-     - +19.2 ps
+     - 73.1 ps
+     - +5.2 ps
 
 The timing views give the insertion from the ``clk_core`` pin, derated and depending on
-the pin's slew. It has not been read from the views of top_route_13.
+the pin's slew. It has not been read from the views of top_route_15.
 
 Port budgets
 ============
@@ -346,33 +347,34 @@ each reaches its synchronizer beside its pin within 500 ps, and ``rst_core_n`` c
 the copies of the sequencer's controls within 2 ns. ``test_mode`` and ``scan_en`` are
 static in the functional modes and held by case analysis.
 
-On top_route_13 the block passes sign-off's slack and electrical checks in the clean run
-top_signoff_10 (setup +17.8 ps, hold +5.1 ps), and meets every port budget, with the
-port registers' clock skew at 30.0 ps at SS against 55.6 ps. Flat timing across both
-levels (``make top-flat-timing``) misses hold at FF on the same layout.
+On top_route_15 the block passes sign-off's slack and electrical checks in the clean run
+top_signoff_12 (setup +15.0 ps, hold +6.3 ps), and meets every port budget, with the
+port registers' clock skew at 31.3 ps at SS against 55.6 ps. Flat timing across both
+levels (``make top-flat-timing``) passes on the same layout.
 
-.. list-table:: Flat timing, top_route_13
+.. list-table:: Flat timing, top_route_15
    :header-rows: 1
    :widths: 30 70
 
    * - Check
      - Slack
    * - Setup, ``func``, SS
-     - +18.9 ps
+     - +21.9 ps
    * - Setup, ``func_sw_off``, SS
-     - +29.4 ps
+     - +17.5 ps
    * - Setup, ``shift``, SS
-     - +401.8 ps
+     - +406.8 ps
    * - Hold, ``func`` / ``func_sw_off`` / ``shift``, FF
-     - -1.2 / -1.2 / -1.2 ps (open item ``flat_hold``)
+     - +7.8 / +7.8 / +7.8 ps
 
 The tightest paths are the legs from ``sch_rx_data`` into ``u_sch_rx``, where the credit
-sum meets setup and the lane compare meets hold at the same registers. Flat timing
-counts the port budgets from the mean arrival over both levels' registers, which on
-this layout comes before the top's own registers (top less slices +20.8 ps at SS,
-+19.2 ps at FF), so these legs are short of hold rather than of setup: the lane compare
-into ``u_sch_rx.waiting`` has +5.1 ps of hold at sign-off and -1.2 ps in the flat check.
-Integration that times the block flat should allow for that path.
+sum meets setup and the lane compare meets hold at the same registers (flat setup
++17.5 ps into ``u_sch_rx.credit_amount[5]``, hold +6.3 ps at sign-off into
+``u_sch_rx.waiting``). Flat timing counts the port budgets from the mean arrival over
+both levels' registers, nine in ten of them in the slices, so a top clocked later than
+the slices has less hold behind its inputs flat than in its own timing. The tree
+therefore balances the top's registers to the slices' (top less slices as in the table
+above). Flat hold is worst inside slice 0 (+7.8 ps).
 
 Resets and power-up
 ===================
@@ -390,7 +392,7 @@ At power-on, with ``VDD`` up:
 1. ``clk_core`` runs, ``test_mode`` is 0 and both resets are low. The reset port clears
    the copies of the sequencer's controls at once, so every slice is in reset and
    slices 4 to 7 are isolated. From the first ``clk_core`` edge of the reset,
-   ``pwr_sw_en`` is 0 and no control output is unknown (reset check on top_route_13).
+   ``pwr_sw_en`` is 0 and no control output is unknown (reset check on top_route_15).
 2. ``rst_ctrl_n`` is released, then ``rst_core_n``. The shortest assertions are given in
    the interface document (Resets of one domain, Scheduler link). The testbench holds
    both low for 6 cycles and ``rst_core_n`` for 10 more, and no shorter reset has been
@@ -464,7 +466,7 @@ mode, so shifting neither clamps the chains nor toggles the regulator.
      - ``VDD_SW``
 
 The chains hold 43,001 flops in all, and a shift through every chain passes on the
-final netlists of top_route_13 and the slice. Before chains 8 to 15 are used, slices 4
+final netlists of top_route_15 and the slice. Before chains 8 to 15 are used, slices 4
 to 7 must be powered up and in ``ON`` in the functional mode, and ``test_mode`` raised
 after that, because the sequencer holds its state in test mode. A core reset in test
 mode holds every slice in reset until ``test_mode`` falls (interface document, Resets of
@@ -533,15 +535,15 @@ Status
 ======
 
 Both levels end in SIGNOFF PASS in one ``make signoff`` from a clean checkout of commit
-``2404ee5``: the slice (slice_signoff_11, slice_route_13) with +13.7 ps of setup, +4.5 ps
+``c50e15a``: the slice (slice_signoff_12, slice_route_13) with +13.7 ps of setup, +4.5 ps
 of hold and 122.53 mW at SS on the workload (estimate), 28,069 cells at synthesis on
-37,003 um2; the top (top_signoff_10, top_route_13) with +17.8 ps of setup, +5.1 ps of
-hold, a drop of ``VDD`` 1.80%, ``VDD_SW`` 1.75% and ``VSS`` 1.65% at the workload, and a
-die of 1,323.088 x 268.92 um. Every project check of that run passes but flat timing,
-which misses hold at FF by 1.2 ps, so the design is not signed off.
+37,003 um2; the top (top_signoff_12, top_route_15) with +15.0 ps of setup, +6.3 ps of
+hold, a drop of ``VDD`` 1.61%, ``VDD_SW`` 1.92% and ``VSS`` 1.65% at the workload, and a
+die of 1,323.088 x 268.92 um. Every project check of that run passes, flat timing across
+both levels included.
 
-Three items are open in ``signoff/pending``: the flat hold miss (``flat_hold``); a core
-reset can put a slice in reset before its port's ``ing<i>_ready`` falls
-(``core_reset_order``); and each reset port's fall reaches its own domain's synchronous
-resets without a bound (``reset_assertion``). Integration must not rely on a port's
-first-edge behaviour under a core reset beyond what these items allow.
+Two items are open in ``signoff/pending``: a core reset can put a slice in reset before
+its port's ``ing<i>_ready`` falls (``core_reset_order``); and each reset port's fall
+reaches its own domain's synchronous resets without a bound (``reset_assertion``).
+Integration must not rely on a port's first-edge behaviour under a core reset beyond
+what these items allow.

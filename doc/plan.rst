@@ -1227,10 +1227,14 @@ outer rows over the two strips, and each slice row has two bump rows over it. A 
 bump whose 16 um pad lies over the north row, within its ends, is ``VDD_SW``, and every
 other power bump is ``VDD``, so the ends have ``VDD`` bumps over both rows. The outer
 row over the north strip would otherwise give ``VDD`` twice the bumps of ``VDD_SW`` for
-about the same load, so its pads feed the north row from its edge. The exception is the
-pad nearest each of the three gaps between switched slices, which is ``VDD`` and feeds
-the strip's two 2 um M8 ``VDD`` straps through a short M9 run. The die has 46 ``VDD``,
-35 ``VDD_SW`` and 81 ``VSS`` bumps, about 5.2, 6.4 and 5.7 mW a bump.
+about the same load, so its pads feed the north row from its edge. The exceptions are
+the pad nearest each of the three gaps between switched slices and the pad nearest the
+middle of each end slice, which are ``VDD`` and feed the strip's two 2 um M8 ``VDD``
+straps through a short M9 run. Without the latter two, the strip over an end slice is
+fed only from the end region and the first gap, 350 um apart, and the hold buffers on
+that slice's ingress legs in the strip dropped ``VDD`` there by 2.53% at 1.25 times full
+load (top_signoff_11). The die has 48 ``VDD``, 33 ``VDD_SW`` and 81 ``VSS`` bumps, about
+5.0, 6.8 and 5.7 mW a bump.
 
 M7 lands on the slices' M6 pins and on the cells' M6 straps. Its 0.544 um straps come in
 a power and a ground pair every 10.8 um, and over the slice rows a second pair in
